@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// rmm_clock_gate.sv : integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module rmm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L gate_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
