@@ -1,0 +1,92 @@
+{
+ "top": "rmm",
+ "files": [
+  "rtl/rmm.sv",
+  "rtl/rmm_booth_encoder.sv",
+  "rtl/rmm_clock_gate.sv",
+  "rtl/rmm_compressor.sv",
+  "rtl/rmm_fifo.sv",
+  "rtl/rmm_gate.sv",
+  "rtl/rmm_ingress.sv",
+  "rtl/rmm_lane.sv",
+  "rtl/rmm_reduce.sv",
+  "rtl/rmm_regs.sv",
+  "rtl/rmm_rotator.sv",
+  "rtl/rmm_scorer.sv",
+  "rtl/rmm_sram.sv",
+  "rtl/rmm_stall.sv",
+  "rtl/rmm_window_axis.sv",
+  "rtl/rmm_window_select.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.6944,
+   "target_ns": 0.6944
+  },
+  {
+   "port": "axil_clk",
+   "period_ns": 1.3888,
+   "target_ns": 1.3888
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "more_resets": [
+  {
+   "port": "axil_rst_n",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "rmm_tb",
+  "files": [
+   "tb/rmm_model_pkg.sv",
+   "tb/rmm_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=stall +seed=2",
+   "+test=apply +seed=3",
+   "+test=params +seed=4",
+   "+test=tiles +seed=5",
+   "+test=edges +seed=6",
+   "+test=queue +seed=7",
+   "+test=pause +seed=8",
+   "+test=random +seed=9",
+   "+test=reset_core +seed=10",
+   "+test=reset_axil +seed=11",
+   "+test=reset_both +seed=12"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/rmm_model_pkg.sv",
+ "macros": [
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/func.sdc",
+   "constraints/shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_throughput_pct",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
