@@ -21,7 +21,7 @@ set sdc_file            [env_default SDC_FILE            constraints/func.sdc]
 set thread_count        [env_default NUM_CORES           8]
 
 # ----------------------------------------------------------------------------
-# Libraries, slow corner (SS, 0.63 V, 100 C)
+# Libraries: slow corner SS (0.63 V, 100 C) by default
 # ----------------------------------------------------------------------------
 set threshold_tags      {L SL R}
 set vt_names            {LVT SLVT RVT}
@@ -67,13 +67,21 @@ set broadcast_from      {ingress.det_*}
 set broadcast_to        {lanes*.lane.operand_*}
 
 # ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin        10.0          ;# ps, for the wires still to come
+set hold_margin         10.0          ;# ps, flat timing reads hold a little worse
+
+# ----------------------------------------------------------------------------
 # Taps and layers
 # ----------------------------------------------------------------------------
 set tap_distance        25
 set tap_limit           30.0
 set signal_layers       M2-M7
 set clock_layers        M4-M7
+set bottom_route_layer  M2
 set top_signal_layer    M7
+set route_adjustments   {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
 set pin_layer_h         M4
 set pin_layer_v         M5
 set clock_wire_layer    M5
@@ -86,6 +94,17 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set sram_clock_buffer   BUFx8_ASAP7_75t_L
 set clock_delay_buffer  BUFx4_ASAP7_75t_L
 set clock_balance_step  15.0          ;# ps, about one buffer
+set clock_gate_fanout   24
+set clock_gate_span     20.0          ;# um
+set clock_sink_span     30.0          ;# um
+set clock_buffer_span     60.0          ;# um
+set clock_tree_slew     35.0          ;# ps at SS, the limit being 60 at TT
+
+# ----------------------------------------------------------------------------
+# Fill and views
+# ----------------------------------------------------------------------------
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set views_dir           [env_default VIEWS_DIR $results_dir/views]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -98,8 +117,12 @@ set scan_enable_port    scan_en
 # ----------------------------------------------------------------------------
 # Shared steps
 # ----------------------------------------------------------------------------
-proc read_libraries {} {
-    global tech_lef macro_lef macro_lib platform_dir lib_dir threshold_tags vt_names
+# One corner is read plain, several each under its own name. The SRAM has
+# one view, which serves every corner.
+set corner_tags         {slow SS typical TT fast FF}
+
+proc read_libraries {{corners slow}} {
+    global tech_lef macro_lef macro_lib platform_dir lib_dir threshold_tags vt_names corner_tags
 
     read_lef $tech_lef
     foreach tag $threshold_tags {
@@ -107,22 +130,32 @@ proc read_libraries {} {
     }
     read_lef $macro_lef
 
-    foreach vt $vt_names {
-        foreach group {AO INVBUF OA SIMPLE} {
-            set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
-        }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $macro_lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [list -corner $corner]
+        }
+        set tag [dict get $corner_tags $corner]
+        foreach vt $vt_names {
+            foreach group {AO INVBUF OA SIMPLE} {
+                set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+                read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+            }
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        read_liberty {*}$scene $macro_lib
+    }
 }
 
-proc load_stage {odb_name} {
+proc load_stage {odb_name {corners slow}} {
     global results_dir sdc_file platform_dir thread_count dont_use_cells
     global signal_layers clock_layers
 
     set_thread_count $thread_count
-    read_libraries
+    read_libraries $corners
     read_db $results_dir/$odb_name
     read_sdc $sdc_file
     source $platform_dir/setRC.tcl
@@ -203,4 +236,75 @@ proc save_stage {name} {
     global results_dir
     write_db $results_dir/$name.odb
     write_def $results_dir/$name.def
+}
+
+# Worst slack, total negative slack and failing endpoints at each corner
+proc corner_slacks {corner delay} {
+    with_output_to_variable text {
+        report_checks -corner $corner -path_delay $delay -format end -group_path_count 100000 -endpoint_path_count 1
+    }
+    set worst 1e9
+    set total 0.0
+    set failing 0
+    foreach line [split $text \n] {
+        if {[regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+    }
+    list $worst $total $failing
+}
+
+proc report_corner_summary {stage corners} {
+    global reports_dir
+
+    set lines [list [format "%-10s %10s %12s %6s %10s %12s %6s" corner "setup WNS" "setup TNS" fails "hold WNS" "hold TNS" fails]]
+    foreach corner $corners {
+        lappend lines [format "%-10s %10.1f %12.1f %6d %10.1f %12.1f %6d" $corner \
+            {*}[corner_slacks $corner max] {*}[corner_slacks $corner min]]
+    }
+    set report [open $reports_dir/${stage}_corners.rpt w]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    close $report
+}
+
+# Share of each threshold flavour among the standard cells; fill and taps
+# are left out. The specification allows at most 35 % SLVT.
+set slvt_limit          35.0
+
+proc report_vt_mix {stage} {
+    global reports_dir slvt_limit
+
+    set counts {R 0 L 0 SL 0}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+            incr total
+        }
+    }
+    set lines [list [format "%-8s %8s %8s" flavour cells share]]
+    foreach {flavour name} {SL SLVT L LVT R RVT} {
+        lappend lines [format "%-8s %8d %7.1f%%" $name [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $total}]]
+    }
+    lappend lines [format "%-8s %8d" total $total]
+    set share [expr {100.0 * [dict get $counts SL] / $total}]
+    lappend lines [format "SLVT share %.1f %%, limit %.0f %%: %s" $share $slvt_limit [expr {$share <= $slvt_limit ? "met" : "missed"}]]
+    set report [open $reports_dir/${stage}_vt_mix.rpt w]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    close $report
+    return $share
 }

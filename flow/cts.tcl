@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# cts.tcl : trial clock tree on the placed design
+# cts.tcl : clock tree on the placed design
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/config.tcl
 
 load_stage 3_place.odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 
 # Clock wires are estimated on the layer that carries them, not at the
 # platform's mean of all layers.
@@ -29,9 +30,94 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# A gate that drives hundreds of registers sits near the root of the tree, so
+# its clock arrives far ahead of its registers' and its enable loses that time
+# from the cycle. Each gate is copied once for every group of at most
+# clock_gate_fanout registers within clock_gate_span, split by location, and
+# each copy is placed at the middle of its group. The copies then stand at
+# leaf level.
+proc split_by_location {sinks limit span} {
+    set count  [llength $sinks]
+    set xs     [lmap sink $sinks {lindex $sink 1}]
+    set ys     [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $limit && max($width, $height) <= $span} {
+        return [list $sinks]
+    }
+    set axis    [expr {$width >= $height ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set groups  [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set first   [expr {max(1, round($count * double(($groups + 1) / 2) / $groups))}]
+    concat [split_by_location [lrange $ordered 0 $first-1] $limit $span] \
+           [split_by_location [lrange $ordered $first end] $limit $span]
+}
+
+set copy_count 0
+set split_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set groups [split_by_location $sinks $clock_gate_fanout [expr {$clock_gate_span * $dbu}]]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block $master ${name}_copy_$copy_count]
+        set net  [odb::dbNet_create $block ${name}_copy_${copy_count}_clock]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        set xs {}
+        set ys {}
+        foreach sink $group {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            lappend xs $x
+            lappend ys $y
+        }
+        $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                          [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $copy setPlacementStatus PLACED
+        incr copy_count
+    }
+    set xs [lmap sink [lindex $groups 0] {lindex $sink 1}]
+    set ys [lmap sink [lindex $groups 0] {lindex $sink 2}]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    incr split_gates
+}
+puts [format "%-24s %10d into %d copies" "clock gates split" $split_gates $copy_count]
+detailed_placement
+
+# The tree builder moves some gates away from their registers as it builds,
+# so the gates are locked until the tree stands.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Gated nets
 # ----------------------------------------------------------------------------
-set gate_report [open $reports_dir/4_cts_gated_nets.rpt w]
+set gate_report [open $reports_dir/4_1_tree_gated_nets.rpt w]
 puts $gate_report [format "%-60s %6s" "gated clock net" sinks]
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -48,9 +134,17 @@ puts [format "%-24s %10d" "gated clock nets" [llength $gated_nets]]
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+# The sinks of the upper tree are the copied gates, which lie apart, so the
+# clusters are bounded in span as well as in count. Unbounded, single tree
+# wires ran 100 um to a gate and its clock slew reached 80 ps at SS. With
+# buffers at most 60 um apart it stays under 60 ps, for about 30 ps more
+# insertion delay.
 clock_tree_synthesis \
-    -root_buf  $clock_root_buffer \
-    -buf_list  $clock_buffers
+    -root_buf                      $clock_root_buffer \
+    -buf_list                      $clock_buffers \
+    -sink_clustering_max_diameter  $clock_sink_span \
+    -distance_between_buffers      $clock_buffer_span \
+    -max_slew                      $clock_tree_slew
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -95,7 +189,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set dbu        [$block getDefUnits]
 set halo_dbu   [expr {round(($macro_halo + 0.5) * $dbu)}]
 set index      0
 set sram_buffers {}
@@ -187,7 +280,7 @@ set step 0
 while {[set axil_latency [mean_latency axil_clk]] < $core_latency - $clock_balance_step / 2} {
     set port_net [$axil_port getNet]
     set buffer   [odb::dbInst_create $block $delay_master axil_clock_delay_$step]
-    set net      [odb::dbNet_create $block axil_clock_delay_$step]
+    set net      [odb::dbNet_create $block axil_clock_delayed_$step]
     $net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
@@ -203,6 +296,11 @@ while {[set axil_latency [mean_latency axil_clk]] < $core_latency - $clock_balan
 puts [format "%-24s %10.1f ps" "clk mean latency" $core_latency]
 puts [format "%-24s %10.1f ps after %d delay buffers" "axil_clk mean latency" $axil_latency $step]
 
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 check_placement -verbose
 
@@ -210,10 +308,10 @@ check_placement -verbose
 # Timing behind the tree
 # ----------------------------------------------------------------------------
 # The constraints are read again so that the port budgets count from the
-# registers' mean clock arrival. No timing repair runs on the trial tree.
+# registers' mean clock arrival. Timing repair follows in a stage of its own.
 read_sdc $sdc_file
 estimate_parasitics -placement
-set timing_report $reports_dir/4_cts_timing.rpt
+set timing_report $reports_dir/4_1_tree_timing.rpt
 report_tns                                                      >  $timing_report
 report_wns                                                      >> $timing_report
 report_worst_slack -max                                         >> $timing_report
@@ -223,6 +321,6 @@ report_checks -path_delay max -format end -group_path_count 20  >> $timing_repor
 report_checks -path_delay min -format end -group_path_count 20  >> $timing_report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $timing_report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $timing_report
-report_named_paths 4_cts
+report_named_paths 4_1_tree
 
-save_stage 4_cts
+save_stage 4_1_tree

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# flow.mk : layout stages from the netlist to the trial clock tree
+# flow.mk : layout stages from the netlist to the hand-off views
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= $(THREADS)
 LAYOUT_DIR     ?= build/rmm
 LAYOUT_NETLIST ?= build/rmm/synth/rmm.v
 LAYOUT_SDC     ?= constraints/func.sdc
@@ -33,11 +33,11 @@ endif
 EARLY_INPUT = $(LAYOUT_DIR)/3_place.def
 
 # A stage runs one script with its log in LAYOUT_LOGS; on failure the tail
-# of the log is shown.
+# of the log is shown. A third argument sets more of the environment.
 define layout_stage
 @mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 @echo "layout: $(2)"
-@$(LAYOUT_ENV) /usr/bin/time -f "$(2): %e s wall, %M kB peak" -o $(LAYOUT_LOGS)/$(2).time \
+@$(3) $(LAYOUT_ENV) /usr/bin/time -f "$(2): %e s wall, %M kB peak" -o $(LAYOUT_LOGS)/$(2).time \
 	$(PNR) flow/$(1).tcl > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -25 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 @cat $(LAYOUT_LOGS)/$(2).time
 endef
@@ -63,8 +63,77 @@ $(LAYOUT_DIR)/3_2_stitch.odb $(LAYOUT_DIR)/3_2_stitch.def &: $(LAYOUT_DIR)/3_1_g
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def &: $(LAYOUT_DIR)/3_2_stitch.odb flow/place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,place,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,cts,4_cts)
+$(LAYOUT_DIR)/4_1_tree.odb $(LAYOUT_DIR)/4_1_tree.def &: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,cts,4_1_tree)
+
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/4_1_tree.odb flow/cts_repair.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,cts_repair,4_cts)
+
+$(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,global_route,5_1_grt)
+
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,route,5_route)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def &: $(LAYOUT_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,final,6_final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds.py
+	@echo "layout: 6_final.gds"
+	@PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_DEF=$< GDS_OUT=$@ \
+		/usr/bin/time -f "6_final_gds: %e s wall, %M kB peak" -o $(LAYOUT_LOGS)/6_final_gds.time \
+		$(PYTHON_EXE) flow/gds.py > $(LAYOUT_LOGS)/6_final_gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(LAYOUT_LOGS)/6_final_gds.log; exit 1; }
+	@cat $(LAYOUT_LOGS)/6_final_gds.time
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS_DIR     = $(LAYOUT_DIR)/views
+VIEW_CORNERS  = slow fast
+VIEW_MODES    = func shift
+VIEW_FILES    = $(VIEWS_DIR)/rmm.gds $(VIEWS_DIR)/rmm.lef $(VIEWS_DIR)/rmm.v $(VIEWS_DIR)/rmm_vt_mix.rpt \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rmm_$(corner).lib $(VIEWS_DIR)/rmm_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/rmm_$(mode).sdc) \
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(mode)_$(corner).rpt))
+VIEW_INPUTS   = $(LAYOUT_DIR)/6_final.odb flow/config.tcl
+
+$(VIEWS_DIR)/rmm.gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	ln -f $< $@
+
+$(VIEWS_DIR)/rmm.lef $(VIEWS_DIR)/rmm.v $(VIEWS_DIR)/rmm_vt_mix.rpt &: $(VIEW_INPUTS) flow/view_abstract.tcl
+	$(call layout_stage,view_abstract,view_abstract,VIEWS_DIR=$(VIEWS_DIR))
+	@cat $(VIEWS_DIR)/rmm_vt_mix.rpt
+
+# Extraction runs in the functional session of each corner, which also
+# writes the SPEF that the shift session and the model read.
+$(VIEWS_DIR)/timing_func_%.rpt $(VIEWS_DIR)/rmm_%.spef: $(VIEW_INPUTS) flow/view_timing.tcl constraints/func.sdc constraints/common.tcl
+	$(call layout_stage,view_timing,view_timing_func_$*,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_MODE=func)
+	@cat $(VIEWS_DIR)/timing_func_$*.summary
+
+$(VIEWS_DIR)/timing_shift_%.rpt: $(VIEWS_DIR)/rmm_%.spef $(VIEW_INPUTS) flow/view_timing.tcl constraints/shift.sdc constraints/common.tcl
+	$(call layout_stage,view_timing,view_timing_shift_$*,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_MODE=shift)
+	@cat $(VIEWS_DIR)/timing_shift_$*.summary
+
+# The slow session of each mode writes its constraints.
+$(VIEWS_DIR)/rmm_%.sdc: $(VIEWS_DIR)/timing_%_slow.rpt
+	@test -f $@ && touch $@
+
+# The models read a copy of the constraints without the driving cells,
+# which would count into every arc of the model.
+$(VIEWS_DIR)/constraints/func.sdc: constraints/func.sdc constraints/common.tcl
+	@mkdir -p $(@D)
+	cp constraints/func.sdc $@
+	sed '/^set_driving_cell/d' constraints/common.tcl > $(@D)/common.tcl
+
+$(VIEWS_DIR)/rmm_%.lib: $(VIEWS_DIR)/rmm_%.spef $(VIEWS_DIR)/constraints/func.sdc $(VIEW_INPUTS) flow/view_model.tcl
+	$(call layout_stage,view_model,view_model_$*,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$*)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -81,10 +150,22 @@ $(LAYOUT_REPORTS)/region_density.rpt: $(LAYOUT_DIR)/3_place.odb scripts/region_d
 		|| { tail -40 $(LAYOUT_LOGS)/region_density.log; exit 1; }
 	@cat $@
 
-$(LAYOUT_REPORTS)/clock_tree.rpt: $(LAYOUT_DIR)/4_cts.odb scripts/clock_report.tcl flow/config.tcl
+# The clock trees are measured at each corner in a session of its own, on
+# placement estimates after the tree and on extracted wires at the end. The
+# kit's one set of extraction rules serves every corner.
+CLOCK_CORNERS = slow typical fast
+
+$(LAYOUT_REPORTS)/clock_tree_4_cts_%.rpt: $(LAYOUT_DIR)/4_cts.odb scripts/clock_report.tcl flow/config.tcl
 	@mkdir -p $(LAYOUT_REPORTS)
-	$(LAYOUT_ENV) CLOCK_STAGE=4_cts $(PNR) scripts/clock_report.tcl > $(LAYOUT_LOGS)/clock_report.log 2>&1 \
-		|| { tail -40 $(LAYOUT_LOGS)/clock_report.log; exit 1; }
+	$(LAYOUT_ENV) CLOCK_STAGE=4_cts CLOCK_CORNER=$* $(PNR) scripts/clock_report.tcl > $(LAYOUT_LOGS)/clock_report_4_cts_$*.log 2>&1 \
+		|| { rm -f $@; tail -40 $(LAYOUT_LOGS)/clock_report_4_cts_$*.log; exit 1; }
+	@cat $@
+
+$(LAYOUT_REPORTS)/clock_tree_6_final_%.rpt: $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/rmm_slow.spef scripts/clock_report.tcl flow/config.tcl
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(LAYOUT_ENV) CLOCK_STAGE=6_final CLOCK_CORNER=$* CLOCK_SPEF=$(VIEWS_DIR)/rmm_slow.spef $(PNR) scripts/clock_report.tcl \
+		> $(LAYOUT_LOGS)/clock_report_6_final_$*.log 2>&1 \
+		|| { rm -f $@; tail -40 $(LAYOUT_LOGS)/clock_report_6_final_$*.log; exit 1; }
 	@cat $@
 
 # The placer draws no pictures, so the DEF goes to openroad.
@@ -95,12 +176,17 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan place cts layout-check density clock-report layout-image
+.PHONY: floorplan place cts route final gds views layout-check density clock-report clock-report-final layout-image
 
 floorplan: $(LAYOUT_DIR)/2_3_power.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+views: $(VIEW_FILES) clock-report-final
 layout-check: $(LAYOUT_REPORTS)/floorplan_check.rpt
 density: $(LAYOUT_REPORTS)/region_density.rpt
-clock-report: $(LAYOUT_REPORTS)/clock_tree.rpt
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_tree_4_cts_$(corner).rpt)
+clock-report-final: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_tree_6_final_$(corner).rpt)
 layout-image: $(LAYOUT_DIR)/3_place.png

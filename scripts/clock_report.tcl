@@ -1,20 +1,28 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl : insertion delay and skew over every clock sink
+# clock_report.tcl : insertion delay, skew and slew of the clock trees
 # ----------------------------------------------------------------------------
 # A sink is a clock pin of a register or an SRAM, reached through the tree
 # and the clock gates. Its latency is the rising edge's arrival midway
-# between early and late, as the port budgets count it.
+# between early and late, as the port budgets count it. Each corner is read
+# in a session of its own, as sign-off reads it.
 source [file dirname [info script]]/../flow/config.tcl
 
-set stage [env_default CLOCK_STAGE 4_cts]
+set stage  [env_default CLOCK_STAGE  4_cts]
+set corner [env_default CLOCK_CORNER slow]
+set spef   [env_default CLOCK_SPEF   ""]
 set insertion_limit 380.0
 set skew_limit      60.0
+set slew_limit      60.0
 
 set ::clock_tree_built 1
-load_stage $stage.odb
+load_stage $stage.odb $corner
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set sinks {}
@@ -53,7 +61,7 @@ proc summary {label members} {
 }
 
 set lines {}
-lappend lines "clock tree of $stage, latency in ps midway between early and late"
+lappend lines "clock tree of $stage at the $corner corner, latency in ps midway between early and late"
 lappend lines [format "%-22s %6s %8s %8s %8s %8s %8s" group sinks min mean max skew "max late"]
 foreach clock {clk axil_clk} {
     foreach kind {register sram} {
@@ -90,12 +98,52 @@ foreach sink [lsearch -all -inline -index 1 $ordered sram] {
     lappend lines [format "  %8.1f  %s" [lindex $sink 2] [lindex $sink 5]]
 }
 
-set report [open $reports_dir/clock_tree.rpt w]
+# ----------------------------------------------------------------------------
+# Slew at every pin of the trees
+# ----------------------------------------------------------------------------
+# The walk starts at each clock port and passes through buffers, inverters
+# and clock gates down to the sinks.
+proc tree_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pins [list [$inst getName] [[$output getMTerm] getName]]
+                set pins [concat $pins [tree_pins [$output getNet]]]
+            }
+        }
+    }
+    return $pins
+}
+
+set slews {}
+foreach clock {clk axil_clk} {
+    foreach entry [tree_pins [[$block findBTerm $clock] getNet]] {
+        lassign $entry inst_name pin_name
+        set pin [get_pins [get_full_name [get_cells $inst_name]]/$pin_name]
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set worst_slew [lindex $slews 0 0]
+lappend lines ""
+lappend lines [format "clock slew      %6.1f ps at %d tree pins, limit %.0f: %s" $worst_slew [llength $slews] \
+    $slew_limit [expr {$worst_slew <= $slew_limit ? "met" : "missed"}]]
+foreach entry [lrange $slews 0 4] {
+    lappend lines [format "  %8.1f  %s" {*}$entry]
+}
+
+set report [open $reports_dir/clock_tree_${stage}_$corner.rpt w]
 foreach line $lines {
     puts $line
     puts $report $line
 }
 close $report
-if {$insertion > $insertion_limit || $skew > $skew_limit} {
-    error "the clock tree misses its insertion or skew limit"
+if {$insertion > $insertion_limit || $skew > $skew_limit || $worst_slew > $slew_limit} {
+    error "the clock tree misses its insertion, skew or slew limit at the $corner corner"
 }
