@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rmm #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         axil_clk,

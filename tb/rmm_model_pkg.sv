@@ -8,7 +8,7 @@ package rmm_model_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int LANES      = 4;
+  localparam int LANES      = 5;
   localparam int SCORERS    = 16;
   localparam int HYPOTHESES = SCORERS * LANES;
   localparam int BEATS      = 8 * LANES + 1;
