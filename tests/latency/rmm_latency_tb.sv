@@ -6,7 +6,7 @@
 
 module rmm_latency_tb;
 
-  localparam int LANES         = 4;
+  localparam int LANES         = rmm_model_pkg::LANES;
   localparam int LIMIT         = 11;
   localparam int MARKERS       = 6;
   localparam int PASS_LENGTH   = 48;
@@ -78,6 +78,12 @@ module rmm_latency_tb;
     cycle <= cycle + 1;
   end
 
+  initial begin
+    #(0.6944 * 20000);
+    $display("LATENCY FAIL watchdog");
+    $finish;
+  end
+
   task automatic step(int count = 1);
     repeat (count) begin
       @(negedge clk);
@@ -121,9 +127,10 @@ module rmm_latency_tb;
     s_axil_wstrb   = 4'hF;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid  = 1'b1;
-    do begin
+    while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1)) begin
       step(2);
-    end while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1));
+    end
+    step(2);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
     while (s_axil_bvalid !== 1'b1) begin
@@ -182,9 +189,10 @@ module rmm_latency_tb;
       s_map_tdata  = {16{8'h57}};
       s_map_tuser  = 10'(patch);
       s_map_tlast  = (patch == 1023);
-      do begin
+      while (s_map_tready !== 1'b1) begin
         step();
-      end while (s_map_tready !== 1'b1);
+      end
+      step();
     end
     s_map_tvalid = 1'b0;
     axil_write(12'h018, 32'h0);
@@ -204,9 +212,10 @@ module rmm_latency_tb;
         s_det_tdata  = detection(0, 0, i == marker_at);
         s_det_tlast  = (i == PASS_LENGTH - 1);
         marker_sent.push_back(i == marker_at);
-        do begin
+        while (s_det_tready !== 1'b1) begin
           step();
-        end while (s_det_tready !== 1'b1);
+        end
+        step();
       end
     end
     s_det_tvalid = 1'b0;

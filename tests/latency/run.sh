@@ -19,7 +19,7 @@ for file in rtl/*.sv model/*.sv; do
     *) sources+=("$file") ;;
   esac
 done
-sources+=(tests/latency/rmm_latency_tb.sv)
+sources+=(tb/rmm_model_pkg.sv tests/latency/rmm_latency_tb.sv)
 
 if ! verilator --binary --timing -Wno-fatal --top-module rmm_latency_tb -Mdir "$build/obj" \
      --build-jobs 4 "${sources[@]}" > "$build/build.log" 2>&1; then
