@@ -54,18 +54,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +seed=1",
-   "+test=stall +seed=2",
-   "+test=apply +seed=3",
-   "+test=params +seed=4",
-   "+test=tiles +seed=5",
-   "+test=edges +seed=6",
-   "+test=queue +seed=7",
-   "+test=pause +seed=8",
-   "+test=random +seed=9",
-   "+test=reset_core +seed=10",
-   "+test=reset_axil +seed=11",
-   "+test=reset_both +seed=12"
+   "+test=workload",
+   "+test=stall +seed=3",
+   "+test=apply",
+   "+test=params +seed=5",
+   "+test=tiles",
+   "+test=edges +seed=7",
+   "+test=queue",
+   "+test=pause +seed=11",
+   "+test=random +seed=13",
+   "+test=reset_core +seed=17",
+   "+test=reset_axil +seed=19",
+   "+test=reset_both +seed=23"
   ]
  },
  "spec": "doc/spec.rst",

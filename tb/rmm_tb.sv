@@ -235,7 +235,7 @@ module rmm_tb;
   logic           core_seen1;
   logic           core_seen2;
   logic           axil_seen1;
-  bit             checks_armed;
+  bit             checks_armed = 1'b0;
 
   // ==========================================================================
   // Reporting
@@ -2513,8 +2513,12 @@ module rmm_tb;
     $display("BENCH START test=%s seed=%0d", test_name, seed);
     @(negedge clk);
     #0.01;
+
+    // Outputs count only once both resets have been sampled, since a gate
+    // netlist starts from a random state.
+    Bench::step(4);
     checks_armed = 1'b1;
-    Bench::step(8);
+    Bench::step(4);
     rst_n      = 1'b1;
     axil_rst_n = 1'b1;
     Bench::step(6);
