@@ -662,8 +662,8 @@ module rmm_tb;
     aw_transfer = axil_aw_pending && s_axil_awready === 1'b1;
     w_transfer  = axil_w_pending && s_axil_wready === 1'b1;
     ar_transfer = axil_ar_pending && s_axil_arready === 1'b1;
-    b_transfer  = s_axil_bready && s_axil_bvalid === 1'b1;
-    r_transfer  = s_axil_rready && s_axil_rvalid === 1'b1;
+    b_transfer  = checks_armed && s_axil_bready && s_axil_bvalid === 1'b1;
+    r_transfer  = checks_armed && s_axil_rready && s_axil_rvalid === 1'b1;
 
     // latency limit of 3 axil cycles for acceptance and for the response
     if (axil_busy) begin
@@ -1988,6 +1988,60 @@ module rmm_tb;
     // Test: result queue against a stopped result stream (DR-1)
     // ==========================================================================
 
+    // A tile end issues beside a pass end that waits for a credit, and the
+    // full flag raised before the tile arrived holds the drain for one cycle.
+    // The drain counts issue slots only, so stall_q stays 0 for 11 cycles: the
+    // tile-end slot, then nine drain slots and the cycle the full flag takes to
+    // reach stall_q (engine specification, sections 5, 6.2 and 6.3).
+    static task automatic drain_under_stall(param_set_t set);
+      logic [31:0] stall_first;
+      logic [31:0] stall_second;
+      logic [31:0] stall_third;
+      longint      first_edge;
+      longint      second_edge;
+      longint      third_edge;
+      longint      running;
+      det_idle_pct = 0;
+      map_idle_pct = 0;
+      res_hold     = 1'b1;
+
+      // both entries occupied
+      for (int k = 0; k < 2; k++) begin
+        build_random(set, 1, 2600, 10);
+        send_pass(set);
+      end
+      wait_streams(200);
+      step(60);
+
+      // held pipeline counts every cycle
+      axil_read(ADDRESS_STALL_CYCLES, stall_first);
+      first_edge = cycle;
+      step(20);
+      axil_read(ADDRESS_STALL_CYCLES, stall_second);
+      second_edge = cycle;
+      if (longint'(stall_second - stall_first) != second_edge - first_edge) begin
+        fail($sformatf("STALL_CYCLES rose by %0d over %0d held cycles", stall_second - stall_first,
+                       second_edge - first_edge));
+      end
+
+      // pass end ahead of tile end
+      build_random(set, 1, 2600, 10);
+      send_pass(set);
+      step();
+      send_same_tile(random_range(0, 1023), 1);
+      step(60);
+      axil_read(ADDRESS_STALL_CYCLES, stall_third);
+      third_edge = cycle;
+      running    = (third_edge - second_edge) - longint'(stall_third - stall_second);
+      if (running != 11) begin
+        fail($sformatf("drain beside a waiting pass end: stall_q 0 for %0d cycles, expected 11", running));
+      end
+
+      res_hold = 1'b0;
+      wait_idle();
+      check_counters("drain under stall");
+    endtask
+
     static task automatic test_queue();
       param_set_t  set;
       logic [31:0] data;
@@ -2022,6 +2076,8 @@ module rmm_tb;
         wait_idle();
         check_counters($sformatf("queue round %0d", round));
       end
+
+      drain_under_stall(set);
 
       // full rate with at least 8R+1 detections a pass
       res_ready_pct = 100;
@@ -2196,6 +2252,44 @@ module rmm_tb;
       expect_apply_read({where, ": APPLY"});
     endtask
 
+    // A minimum-length core reset whose first edge finds a pass end in the
+    // issue register, then a pass that must read its own scores in every lane
+    static task automatic reset_behind_pass_end();
+      expected_pass_t expected;
+      longint         target;
+      det_idle_pct  = 0;
+      map_idle_pct  = 0;
+      res_ready_pct = 100;
+      wait_idle();
+      build_random(pending, 40);
+      send_pass(pending);
+      wait_idle();
+
+      // After idle, a detection taken at edge a issues at edge a + 2.
+      build_random(pending, 1);
+      send_pass(pending);
+      target = det_transfers + 1;
+      while (det_transfers < target) begin
+        step();
+      end
+      step(2);
+      core_reset(2, -1);
+      step(4);
+
+      // Every lane must score, so that a stale result entry cannot pass unseen.
+      build_random(pending, 30);
+      expected = expect_build(pending);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected.scores[SCORERS * lane +: SCORERS] == '0) begin
+          fail($sformatf("bench: the pass after the reset scores nothing in lane %0d", lane));
+        end
+      end
+      push_expected(expected);
+      send_build();
+      taken_toggle = apply_toggle;
+      finish_reset_trial("core reset behind a pass end");
+    endtask
+
     static task automatic test_reset_core();
       param_set_t  set;
       param_set_t  next;
@@ -2239,6 +2333,7 @@ module rmm_tb;
       wait_idle();
       expect_read(ADDRESS_APPLY, 32'h0, "APPLY after the first pass after a core reset");
       check_counters("core reset idle");
+      reset_behind_pass_end();
 
       // long reset with AXI4-Lite accesses during it
       background_traffic(4);
