@@ -61,12 +61,18 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 # so it runs in the real folder with its inputs in in/. Scan outputs are tied
 # low in the RTL and driven by the chains in the layout, so both sides lose
 # them.
-EQUIV_DIR     = build/rmm/equiv
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR           ?= build/rmm/equiv
+EQUIV_NETLIST       ?= $(SYNTH_NETLIST)
+EQUIV_FINAL_DIR     ?= build/rmm/equiv_final
+EQUIV_FINAL_NETLIST ?= $(LAYOUT_DIR)/views/rmm.v
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Job file from a template
+equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIBS)))|" \
+	-e "s|@THREADS@|$(THREADS)|" $(1) > $(2)
 
 define equiv_recipe
 rm -rf $(EQUIV_DIR)
@@ -74,8 +80,32 @@ mkdir -p $(EQUIV_DIR)/in
 $(SYNTH) ref --top rmm --ignore-assertions $(addprefix --lib ,$(SYNTH_LIBS)) $(if $(LANES),-G LANES=$(LANES)) \
 	--remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 python3 tools/remove_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/rmm.v rmm scan_out
-cp -al $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIBS)))|" \
-	-e "s|@THREADS@|$(THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+cp -a $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+$(call equiv_job,tools/equiv.yaml,$(EQUIV_DIR)/job.yaml)
 cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
 endef
+
+# The final netlist is proved in two steps, the RTL against the synthesized
+# netlist and that against the final one. A direct proof against the RTL
+# ends without an answer, since its search relates none of the registers.
+# Each step must end with exit 0.
+define equiv_final_recipe
+$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SYNTH_NETLIST)
+rm -rf $(EQUIV_FINAL_DIR)
+mkdir -p $(EQUIV_FINAL_DIR)/in
+python3 tools/remove_port.py $(SYNTH_NETLIST) $(EQUIV_FINAL_DIR)/in/synth.v rmm scan_out
+python3 tools/remove_port.py $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/final.v rmm scan_out
+$(call equiv_job,tools/equiv_final.yaml,$(EQUIV_FINAL_DIR)/job.yaml)
+cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
+endef
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+.PHONY: tools-check
+
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad klayout; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    echo "found $$tool"; \
+	done
