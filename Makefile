@@ -24,12 +24,42 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth equiv early
+.PHONY: synth equiv equiv-final early
 
 synth: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_NETLIST)
 	$(equiv_recipe)
 
+# The final netlist against the RTL, by way of the synthesized netlist
+equiv-final: $(SYNTH_NETLIST) $(EQUIV_FINAL_NETLIST)
+	$(equiv_final_recipe)
+
 early: $(EARLY_INPUT)
 	signoff run signoff/rmm.toml --early $(EARLY_INPUT)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+.PHONY: own-tests route-check ci signoff
+
+# The scan shift check reads the final netlist, which make views writes.
+own-tests:
+	SCAN_NETLIST=$(LAYOUT_DIR)/views/rmm.v scripts/own_tests.sh
+
+route-check:
+	python3 scripts/check_route.py $(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Landing checks and sign-off
+# ----------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
+
+# The whole sign-off rebuilds every stage from a clean build folder.
+signoff:
+	rm -rf $(LAYOUT_DIR)
+	$(MAKE) synth
+	$(MAKE) final gds views layout-check density clock-report-final route-check
+	$(MAKE) own-tests
+	signoff run signoff/rmm.toml
