@@ -4,9 +4,10 @@ Radar map-matching engine: design review
 
 The architecture was reviewed against the requirements before design work,
 by working concrete cases through it. A second review of the fix for DR-1
-added DR-12. The table below gives each fault with its failing case, its
-severity, the fix and the test or run that covers it. All covers are planned
-and none has been run yet.
+added DR-12, and DR-13 is a fault of the first draft of that fix. The
+table below gives each fault with its failing case, its severity, the fix and
+the test or run that covers it. Every cover listed has been run. A bench run
+is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +26,16 @@ and none has been run yet.
      - Result-queue entries are reserved by credits when a pass end issues
        (Specification, section 6.3). This replaced the first fix, a count of
        pass ends in flight (DR-12).
-     - ``test=queue``, with an assertion that no entry is written while
-       occupied (planned)
+     - ``test=queue``, with the assertions that no entry is written while
+       occupied and that the credit count stays within 0 to 2
    * - DR-2
      - With one parameter copy loaded at the next pass start, the last
        detections of a pass meet the next pass's TX, THRESHOLD or BONUS.
      - serious
      - Each stage keeps a copy, loaded when the first detection of a
        pass enters it (Specification, section 7.2).
-     - ``test=apply``, a new set before every pass, with back-to-back and
-       one-detection passes (planned)
+     - ``test=params``, a new set before every pass, with back-to-back and
+       one-detection passes, and ``test=apply``
    * - DR-3
      - The kit's SRAM model drives X after an edge with the enable low, so a
        stall right after a read turns the read data into X.
@@ -44,25 +45,27 @@ and none has been run yet.
        replacement (Specification, section 4). A skid register of 512
        flip-flops per lane was rejected.
      - ``test=stall`` with stalls right after reads, and ``tests/xmodel``,
-       which must fail with an X-on-disable model (planned)
+       which fails as required with an X-on-disable model
    * - DR-4
      - A spare stage on the read path alone lets a map word write in the
        cycle in which the detection issued before it reads.
      - minor
      - A stage added ahead of the SRAMs goes into both paths
        (Specification, section 3).
-     - ``test=tiles``, with an assertion that no memory sees a read and a
-       write in one cycle (planned)
+     - ``test=tiles``, with the assertion that no macro sees a read and a
+       write in one cycle
    * - DR-5
      - By the outline rule R = 3 gives a core about 167 um tall, lower than
        two 84 um macro rows, and R = 5 leaves under 6 um for the reduction
        strip.
      - serious
      - The arrangement is checked against the measured cell area before R
-       is chosen, with a centre channel of at least 14 um plus halos
-       (Specification, sections 10.1 and 12).
-     - Floorplan check script on the chosen R, and the outline derivation at
-       RTL freeze (planned)
+       is chosen, with a centre channel of at least 14 um plus halos. The
+       rule chose R = 5, since R = 4 leaves a 13.4 um centre channel. The
+       reduction unit needs no strip and sits at the east end of the centre
+       channel (Specification, sections 10.1, 10.2 and 12).
+     - runs/01_sizing.rst, and ``scripts/check_floorplan.tcl`` on the placed
+       design at R = 5
    * - DR-6
      - One rotator stage of partial products and an 8-level compressor tree
        needs 645 to 765 ps against about 530 ps of logic per cycle at SS.
@@ -70,20 +73,22 @@ and none has been run yet.
      - serious
      - Three rotator stages, Booth coding of the constant operands when they
        load, and a four-stage gate (Specification, sections 3 and 13).
-     - Placed timing at SS with scan flops, clock gates, OCV and
-       uncertainty, within 5% of the period before RTL freeze (planned)
+     - Placed timing at SS, -1.4 ps before repair (runs/01_sizing.rst),
+       routed timing (runs/02_first_route.rst), and the sign-off's slack
+       check
    * - DR-7
      - Gated branches under a separate trunk balance coarsely (84 ps with 72
        gates), scattered SRAMs get an early tree of their own (165 ps
        spread), and sinks about 460 um from the entry estimate 340 to 410 ps
        of insertion against 380 ps.
      - serious
-     - SRAM clock pins are hung on the register tree after it is built,
-       all gated nets are listed, clock gates stand at equal depth, and a
-       trial tree is built on the first placement (Specification,
-       section 10.4).
-     - Clock-tree report script over all sinks of both clocks, on the trial
-       tree and the final layout (planned)
+     - SRAM clock pins are hung on the register tree after it is built, the
+       clock gates are copied next to their registers, tree buffers are at
+       most 60 um apart, and ``axil_clk`` is balanced to ``clk``
+       (Specification, section 10.4).
+     - ``scripts/clock_report.tcl`` over all sinks of both clocks, on the
+       trial tree (runs/01_sizing.rst) and the final layout
+       (runs/02_first_route.rst)
    * - DR-8
      - A lane column offers about 4,600 um2 to 3,000 to 3,400 um2 of placed
        cells (64 to 73%), while a 28 um reduction strip would be about 6%
@@ -92,8 +97,7 @@ and none has been run yet.
      - Strip widths follow each unit's placed area at about 60% local
        density, and the width saved goes to the pin channels
        (Specification, section 10.2).
-     - Density report by floorplan region from the floorplan check script
-       (planned)
+     - ``scripts/region_density.tcl`` on the placed design
    * - DR-9
      - Latency counted from the issue register leaves out the FIFO, and with
        a third rotator stage the count approaches 11.
@@ -101,7 +105,8 @@ and none has been run yet.
      - The column select is merged into the memory stage, and the latency is
        stated as 8 edges from the issue register and 10 from the FIFO entry
        (Specification, section 3).
-     - ``tests/latency``, in each lane from the FIFO entry (planned)
+     - ``tests/latency``, 10 cycles from the FIFO entry in each of the five
+       lanes
    * - DR-10
      - Holding every register in a stall loses a detection accepted while
        the stall is high, keeps ``tready`` low so that the stall never
@@ -110,9 +115,8 @@ and none has been run yet.
      - The stall holds only the pipeline. The FIFO write side, ``tready``,
        the flags, the readout, the result stream, the slave and the counters
        run free (Specification, section 5).
-     - ``test=edges``, with the source pausing mid-pass, a detection in the
-       first stalled cycle and a pass whose results leave with no further
-       traffic (planned)
+     - ``test=edges`` and ``test=pause``, with the source pausing mid-pass
+       and a pass whose results leave with no further traffic
    * - DR-11
      - Software writes set A and APPLY while no pass starts, then starts
        writing set B, and the next pass takes part of B with the rest of A.
@@ -120,14 +124,25 @@ and none has been run yet.
      - APPLY copies the staging registers into a pending set and reads 1
        until a pass start takes it (Specification, section 7.1).
      - ``test=apply``, with APPLY during idle, staging writes after it and
-       then a pass (planned)
+       then a pass
    * - DR-12
      - Back-to-back one-detection passes hang the engine, because a full
        condition that counts pass ends held by the stall never clears. A
        threshold of 3 lets the third overflow, and the same count stalls
-       33-detection passes at R = 4.
+       passes of 8R + 1 detections.
      - serious
      - Result-queue entries are reserved by credits when a pass end issues,
-       and the full flag is raised only after the drain (Specification,
-       sections 6.3 and 6.4).
-     - ``test=queue`` (planned)
+       and the full flag is raised only when no pass end is in flight
+       (Specification, sections 6.3 and 6.4).
+     - ``test=queue``
+   * - DR-13
+     - In the first reservation draft a pass end waiting for a credit raised
+       the full flag at once. The stall then held the pass ends still in
+       flight before their transfer, so no entry was written or read out
+       and no credit could return.
+     - serious
+     - The full flag is raised only when the head waits for a credit and the
+       drain counter is zero. Until then the ingress issues empty slots and
+       the pipeline advances (Specification, section 6.3).
+     - ``test=queue``, with back-to-back one-detection passes against a
+       stopped result stream and a pass end beside a tile end

@@ -2,11 +2,23 @@
 Radar map-matching engine: integration notes
 ==============================================
 
-The engine is a flat ASAP7 block (``rmm``) with 4R SRAM macros, 16 at the
-planned R = 4. It takes detections and map tiles on the west edge, sends
-results on the east edge and is programmed over AXI4-Lite on the south edge.
-The Specification and the Interface specification define its function and
-ports. These notes give what the SoC must provide.
+The engine is a flat ASAP7 block (``rmm``) with five lanes and 20 SRAM
+macros. It takes detections and map tiles on the west edge, sends results on
+the east edge and is programmed over AXI4-Lite on the south edge. The
+Specification and the Interface specification define its function and ports.
+These notes give what the SoC must provide.
+
+The block outline is listed below (Specification, section 10).
+
+================  ==========================
+Quantity          Value
+================  ==========================
+Die               308.016 x 205.200 um
+Die area          63,205 um2
+Core              301.536 x 200.880 um
+Supply pins       VDD and VSS on M9
+Signal pins       M4 on the west and east edges, M5 on the south edge
+================  ==========================
 
 1 Clocks
 ========
@@ -25,10 +37,19 @@ Paths between the two clocks are timed as synchronous. The block has no
 synchronizer between them and no exception on those paths. The SoC must
 therefore deliver the two clocks in phase at the block's pins, because the
 uncertainty of 21 ps for setup and 8 ps for hold is the only allowance for an
-offset between them. Both clocks enter where the radar clock
-spine of the SoC ends. Inside the block, the insertion delay is at most 380 ps
-and the skew at most 60 ps across all sinks of both clocks, which matches the
-balancing with the neighbouring DSP cluster.
+offset between them. Both clocks enter where the radar clock spine of the SoC
+ends. Inside the block, the insertion delay is at most 380 ps and the skew at
+most 60 ps across all sinks of both clocks, which matches the balancing with
+the neighbouring DSP cluster. The table below gives the figures measured on
+the extracted layout of runs/02_first_route.rst, over all 15,132 sinks.
+
+======  ==============  =========
+Corner  Insertion (ps)  Skew (ps)
+======  ==============  =========
+SS      328.6           34.6
+TT      244.9           25.1
+FF      197.8           20.5
+======  ==============  =========
 
 In scan shift both clock ports are driven at 100 MHz in phase, with
 ``scan_en`` at 1.
@@ -91,18 +112,20 @@ replacement memory must be timed again with its own views.
 
 The block has full scan in 16 chains, stitched by location after global
 placement. The RTL ties ``scan_out`` low, so only the final netlist holds the
-chains.
+chains. The chains of the layout of runs/02_first_route.rst are listed below.
 
-==========  ============  ======================================
-Chains      Clock         Content
-==========  ============  ======================================
-0 to 14     ``clk``       core flip-flops, balanced in length
-15          ``axil_clk``  register slave flip-flops
-==========  ============  ======================================
+==========  ============  ==========  ===============================
+Chains      Clock         Length      Content
+==========  ============  ==========  ===============================
+0 to 11     ``clk``       955         core flip-flops
+12 to 14    ``clk``       954         core flip-flops
+15          ``axil_clk``  790         register slave flip-flops
+==========  ============  ==========  ===============================
 
 The scan flops have only an inverting output, so each chain inverts once per
-flip-flop, and the tester must take the chain length into account. The chain
-lengths are to be measured after stitching. ``scan_en`` is the test enable of
+flip-flop, and the tester must take the chain length into account. A chain's
+length can change with each layout, and the netlist that is handed off is the
+one to read it from. ``scan_en`` is the test enable of
 each clock gate and forces the SRAM enables low. Shift runs at 100 MHz with a
 4 ns external budget on all ports. Capture uses the functional clocks.
 
@@ -110,9 +133,9 @@ each clock gate and forces the SRAM enables low. Shift runs at 100 MHz with a
 =======
 
 The block is fed over its M9 pins. M8 and M9 carry a power mesh and signals
-use M1 to M7, which leaves no layer free for SoC signals over the block. The
+route on M2 to M7, which leaves no layer free for SoC signals over the block. The
 static IR drop inside the block is limited to 3% of the supply on each rail,
-with 2.5 mW per SRAM as an estimate. In the SoC the drop of the SoC grid adds
+with 2.5 mW per SRAM as an estimate, 50 mW for the 20 macros. In the SoC the drop of the SoC grid adds
 to the block's, so the SoC's share of the drop budget must allow for the
 block's 3%.
 
@@ -131,6 +154,8 @@ Ports                              Clock        External delay (max)
 ``s_axil_*``                       axil_clk     625 ps
 ``rst_n``                          clk          350 ps
 ``axil_rst_n``                     axil_clk     350 ps
+``scan_en``, chains 0 to 14        clk          350 ps
+chain 15                           axil_clk     350 ps
 =================================  ===========  ====================
 
 The AXI4-Lite slave has no AWPROT or ARPROT input. The master's protection
@@ -139,8 +164,9 @@ outputs are left unconnected at the block.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout. None has been built
-from a signed-off layout yet.
+The Makefile builds the views below from a clean checkout. They were first
+built from the routed layout of runs/02_first_route.rst, which is not signed
+off.
 
 ====================  ==========================================================
 View                  Content

@@ -5,8 +5,8 @@ Radar map-matching engine: interface specification
 1 Ports
 =======
 
-The block ``rmm`` has the ports below. R is the parameter ``LANES`` (default
-4). A clock of "shift" means the shift clock of the scan mode. A reset entry of
+The block ``rmm`` has the ports below. R is the parameter ``LANES``, which
+defaults to 5, the value that is built. A clock of "shift" means the shift clock of the scan mode. A reset entry of
 (a) or (b) refers to the reset rules after the table.
 
 ==================  ===  =====  ========  =========  ============================================================
@@ -55,8 +55,12 @@ Reset rule (a). The output is 0 from the first ``clk`` edge that samples
 ``rst_n`` low until the second edge that samples it high.
 
 Reset rule (b). The output is 0 from the first ``axil_clk`` edge that samples
-``axil_rst_n`` low until the first edge that samples it high, which is the
-time during which ``axil_rst_q`` is asserted.
+``axil_rst_n`` low until the second edge that samples it high.
+
+In both rules the output register takes the reset port itself into its next
+state, so it clears one cycle before the registered reset (``rst_q`` or
+``axil_rst_q``) acts, and it can rise one cycle after the registered reset
+releases.
 
 The block has no AWPROT or ARPROT input and ignores protection. All outputs
 are driven from flip-flops, except the two constant response fields.
@@ -113,7 +117,8 @@ replaces the earlier one.
 2.3 Result stream
 -----------------
 
-Each pass gives 8R + 1 beats. Beat j, for j from 0 to 8R - 1, carries two
+Each pass gives 8R + 1 beats, 41 at R = 5, and covers hypotheses 0 to 16R - 1
+(0 to 79). Beat j, for j from 0 to 8R - 1, carries two
 scores as listed below. Hypothesis h belongs to lane h div 16 and to scorer
 dx = (h mod 4) - 2, dy = ((h div 4) mod 4) - 2, so beats 8l to 8l + 7 carry
 lane l.
@@ -134,7 +139,7 @@ Bits    Field        Content
 ======  ===========  ===================================================
 19:0    max_score    the maximum score of the pass
 31:20                0
-40:32   max_index    lowest hypothesis index with that score
+40:32   max_index    lowest hypothesis index with that score, below 16R
 47:41                0
 63:48   pass         pass number
 ======  ===========  ===================================================
@@ -163,7 +168,7 @@ writes. Lane registers for l >= R are unmapped.
 ===========
 
 The register map is given below. A reset value with R depends on the
-parameter (0x524D_0004 at R = 4).
+parameter. ID reads 0x524D_0005 at R = 5.
 
 ==================  ============  =======  ===========  ==========================================
 Address             Name          Access   Reset        Fields
@@ -193,7 +198,8 @@ which is not necessarily the value in use by a pass.
 4.1 STATUS
 ----------
 
-STATUS has the fields below. Its reset value has STALL at 1, because
+STATUS has the fields below. It reads 0 while the core reset is asserted
+(``rst_q``). After the reset it reads 0x0000_0004, with STALL at 1, because
 ``stall_q`` resets to 1 and stays 1 while the ingress is empty.
 
 =====  ===========  ========================================================
@@ -209,27 +215,32 @@ Bits   Field        Meaning
 ---------
 
 A write with ``s_axil_wstrb[0]`` and bit 0 both at 1 copies all staging
-registers into the pending set in the cycle of the write and toggles
-``apply_toggle``. Any other write to APPLY does nothing. A read returns ``apply_toggle != taken_toggle``
-in bit 0. The core takes the pending set, and sets ``taken_toggle`` to
-``apply_toggle``, at the edge at which the first detection of a pass issues.
-APPLY therefore reads 1 from the write until a pass start has taken the set.
+registers into the pending set at the ``axil_clk`` edge that accepts the
+write, and toggles ``apply_toggle``. Any other write to APPLY does nothing. A
+read returns ``apply_toggle != taken_toggle`` in bit 0. The core takes the
+pending set, and sets ``taken_toggle`` to ``apply_toggle``, at the ``clk``
+edge at which the first detection of a pass issues. APPLY therefore reads 1
+from the write until a pass start has taken the set. A core reset clears
+``taken_toggle``, so after an odd number of APPLY writes since the last
+AXI4-Lite reset APPLY reads 1 after a core reset until the next pass start.
 Section 5 gives the outcomes of APPLY against other requests.
 
 4.3 Counters
 ------------
 
 The counters live in the ``clk`` domain, are cleared by the core reset only,
-and wrap at 2^32. A read returns the value at one ``clk`` edge within the
-read's handling. Each counts the events below.
+read 0 while it is asserted, and wrap at 2^32. Each event is registered once
+before it is counted, so a counter lags its event by one ``clk`` cycle. A
+read returns the value at one ``clk`` edge within the read's handling. Each
+counter counts the events below.
 
 ============  ============================================================================
 Counter       Counts
 ============  ============================================================================
 PASSES        result beats taken with ``m_res_tlast`` at 1
 DETECTIONS    transfers on the detection stream
-INLIERS       detections that pass the gate, counted when the gate decides (edge 4)
-MAP_WORDS     map words written into the memories (edge 5)
+INLIERS       detections that pass the gate, decided at edge 4
+MAP_WORDS     map words issued (edge 0), each of which is written at edge 5
 STALL_CYCLES  ``clk`` cycles with ``stall_q`` at 1, idle cycles included
 BUSY_CYCLES   ``clk`` cycles in which the issue register or a pipeline register up to
               edge 9 holds a detection or map word (empty slots do not count)
@@ -252,7 +263,8 @@ resource is given below.
      - Outcome
    * - APPLY write and pass start at the same ``clk`` edge
      - The pass takes the previous pending set. APPLY keeps reading 1 until
-       the next pass start takes the new set.
+       the next pass start takes the new set. A pass that starts at the next
+       ``clk`` edge or later takes the new set.
    * - APPLY write while APPLY still reads 1
      - The new write replaces the pending set, and the next pass start takes
        the new values. The write also toggles ``apply_toggle`` back, so APPLY
@@ -283,8 +295,9 @@ resource is given below.
        issue, so a write cannot meet a readout of the same entry. Entries
        are written and read in the order 0, 1, 0, 1.
    * - Register read during a core reset
-     - The read completes normally. The counters read 0, STATUS reads
-       0x0000_0004, and the RW registers return their staging values.
+     - The read completes normally. The counters and STATUS read 0, and the
+       RW registers return their staging values. APPLY returns
+       ``apply_toggle != taken_toggle`` with ``taken_toggle`` cleared.
    * - Register write during a core reset
      - The write completes normally. An APPLY write loads the pending set,
        which the first pass after the reset takes.
@@ -317,9 +330,11 @@ resource is given below.
    * - Access in the first cycle after a reset
      - ``s_det_tready`` and ``s_map_tready`` rise at the second ``clk`` edge
        that samples ``rst_n`` high, so the first stream transfer can take
-       place at the next edge. The AXI4-Lite slave can complete a handshake
-       at the first ``axil_clk`` edge after the one that samples
-       ``axil_rst_n`` high.
+       place at the next edge. ``s_axil_awready`` and ``s_axil_arready``
+       rise no earlier than the second ``axil_clk`` edge that samples
+       ``axil_rst_n`` high, so the first AXI4-Lite handshake can take place at
+       the edge after it. An access presented in the first cycle after a
+       reset waits for the ready and then completes.
 
 6 Resets
 ========

@@ -8,8 +8,9 @@ Radar map-matching engine: specification
 The radar map-matching engine (module ``rmm``) scores radar detections against
 a stored occupancy map for R candidate poses at once. It is a flat ASAP7 block.
 The datapath runs on ``clk`` at 1.44 GHz and the register slave on ``axil_clk``
-at 720 MHz. The lane count R is the parameter ``LANES``, from 2 to 5 and planned
-at 4.
+at 720 MHz. The lane count R is the parameter ``LANES``, which the requirements
+allow from 2 to 5. It is set to 5 by the floorplan rule of section 12, so the
+block holds 20 SRAM macros and scores 80 hypotheses.
 
 Detections arrive in passes, and a pass ends with ``s_det_tlast``. An
 ego-velocity gate first checks each detection against the programmed ego
@@ -141,16 +142,19 @@ Edge  Stage       Lane                                              Gate
 ====  ==========  ================================================  ===================================
 
 The accumulators update at edge 8 in all lanes, since the lanes have the
-same stages and the broadcast reaches all lanes at edge 1. A detection enters
-the FIFO two edges before it issues while the FIFO runs at its steady
-occupancy, so the latency from the FIFO entry to the accumulator update is 10
-cycles. The limit is 11 cycles. Cycles in which the stall holds the pipeline
-are not counted.
+same stages and the broadcast reaches all lanes at edge 1. The latency from
+the issue register to the accumulator update is therefore 8 cycles. A
+detection enters the FIFO two edges before it issues, both at steady occupancy
+and after an idle time, because the handshake of an incoming detection keeps
+the empty flag low (section 5). A detection accepted at edge a thus issues at
+edge a + 2 and updates the accumulators at edge a + 10. The limit is 11
+cycles. Cycles in which the stall holds the pipeline are not counted.
+``tests/latency`` measures 10 cycles in each of the five lanes.
 
-One stage of the limit is kept in reserve for a second broadcast register,
-should placed timing need it. A stage added ahead of the SRAMs is added to the
-map path as well, which makes the latency 11 cycles and keeps reads and writes
-at the same depth.
+One stage of the limit was kept in reserve for a second broadcast register.
+Placed and routed timing did not need it (runs/02_first_route.rst), so it is
+not built. A stage added ahead of the SRAMs would go into the map path as
+well, to keep reads and writes at the same depth.
 
 A map word leaves the issue register at edge 0 like a detection and passes
 through delay registers (the lane receives it at edge 3). The SRAMs sample its
@@ -166,15 +170,17 @@ compression before its carry-propagate add.
 ==========
 
 Each lane holds a replica of the map window in four ``fakeram_256x128``
-macros, one per bank, which gives 4R macros (16 at R = 4). A macro has 256
+macros, one per bank, which gives 4R macros (20 at R = 5). A macro has 256
 words of 128 bits, measures 16.72 x 84.0 um and has its pins (``clk``,
 ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``) on one long edge on
 M4. A word is one patch.
 
 A 4 x 4 window covers at most 2 x 2 patches. Two neighbouring patches differ
 in the parity of px or of py, so the patches of a window always lie in four
-different banks, and each detection needs one read per bank. A map word is
-written to its bank in all lanes at once, so the replicas stay identical.
+different banks, and each detection needs at most one read per bank. A bank
+is enabled only when the window touches one of its patches inside the map. A
+map word is written to its bank in all lanes at once, so the replicas stay
+identical.
 
 The design relies on the memory contract below. It is the behaviour of the
 output latch of a compiled single-port SRAM.
@@ -205,7 +211,9 @@ read per cycle.
 
 The stall is one register, ``stall_q``, in ``rmm_stall``. It loads
 ``ingress_empty_flag | queue_full_flag`` at each edge, and both flags are
-registers. ``stall_q`` resets to 1. A condition seen in one cycle therefore
+registers. ``stall_q`` resets to 1. The empty flag is computed from the FIFO
+state after the edge, including a word accepted at that edge, so a detection
+that arrives after an idle time clears the flag at the edge that accepts it. A condition seen in one cycle therefore
 sets its flag at the end of that cycle and the stall at the end of the next,
 and the stall holds the pipeline in the cycle after that.
 
@@ -223,8 +231,8 @@ stall from ever falling. This covers the FIFO write side and both ``tready``
 outputs, the two flags and ``stall_q`` itself, the result readout and the
 result stream, the AXI4-Lite slave and the counters.
 
-``stall_q`` is placed at the centre of the floor, so that each leg of its path
-is about half the die. It drives the enables of the clock gates of the
+``stall_q`` is placed at the centre of the core before global placement and
+kept there, so that each leg of its path is about half the die. It drives the enables of the clock gates of the
 pipeline register groups and the SRAM enables, not a data multiplexer in front
 of each register. The path carries no timing exception.
 
@@ -267,41 +275,47 @@ Entries are reserved when a pass end issues. The ingress keeps a count of
 credits, which is 2 after reset, and issues the last detection of a pass only
 when a credit is free. It takes the credit at that issue. The reduction unit
 returns the credit with a registered one-cycle pulse (``entry_release``) when
-the last beat of an entry has been read out of the lanes. The occupied entries
+the last score beat of an entry has been read out of the lanes and loaded
+into the result stream register. The occupied entries
 and the pass ends in flight together cannot exceed two, so the transfer at edge
 9 always finds a free entry. An assertion checks this.
 
-A pass end at the head of the FIFO with no free credit is not issuable. While
-the drain counter runs, the ingress issues empty slots so that the pass ends
-in flight reach their entries. When the counter is zero and the head is still
-waiting for a credit, the ingress raises ``queue_full_flag``. Both credits are
-then held by occupied entries, whose readout runs free and returns a credit.
+A pass end at the head of the FIFO with no free credit is not issuable, and
+the ingress holds it. While the drain counter runs, the ingress issues empty
+slots and the pipeline advances, so that the pass ends in flight reach their
+entries. ``queue_full_flag`` is raised only when the head waits for a credit
+and the drain counter is zero. No pass end is then in flight, both credits are
+held by occupied entries, and their readout runs free and returns a credit.
 
 6.4 Reason for the reservation
 ------------------------------
 
-The first design counted the occupied entries and the pass
-ends in the last two stages before the transfer against the queue size.
-That count fails in three ways. Back-to-back passes of one detection hang the engine. The stall
+The first design counted the occupied entries and the pass ends in the last
+two stages before the transfer against the queue size. That count fails in
+three ways. Back-to-back passes of one detection hang the engine. The stall
 holds the counted pass ends short of their transfer, so the count still
 reaches two after the occupied entry drains. A threshold of 3 avoids the hang
 but lets the third pass end overwrite an occupied entry, since two registers
-lie between the count and the hold. At R = 4 the same count also stalls
-passes of 33 detections, which the throughput target requires to run without
-a stall.
+lie between the count and the hold. The same count also stalls passes of
+8R + 1 detections, which the throughput target requires to run without a
+stall.
 
 The reservation decides at issue. A pass end that waits in the FIFO holds no
 entry, and a pass end in flight always owns one. Neither a hang nor an
 overwrite can then arise, and the queue stalls the pipeline only when both
-entries hold passes not yet read out.
+entries hold passes not yet read out. The first draft of the reservation
+raised the full flag as soon as the head waited for a credit. The stall then
+held the pass ends in flight before their transfer, so no entry was written,
+none was read out and no credit returned. Raising the flag only after the
+drain removes that deadlock.
 
 6.5 Throughput
 --------------
 
 With the source never idle and ``m_res_tready`` held at 1, passes of at least
 8R + 1 detections run at one detection per cycle, without a stall and with
-``s_det_tready`` at 1. The readout of one entry takes 8R + 1 cycles, so a
-credit returns before the second following pass end needs it.
+``s_det_tready`` at 1. The readout of one entry takes 8R + 1 cycles (41 at
+R = 5), so a credit returns before the second following pass end needs it.
 
 7 Registers and parameter hand-over
 ===================================
@@ -312,25 +326,31 @@ into staging registers in the ``axil_clk`` domain and then writes APPLY.
 7.1 APPLY
 ---------
 
-The APPLY write copies all staging registers into a pending set in the same
-``axil_clk`` cycle and toggles ``apply_toggle``. The core keeps
-``taken_toggle`` in the ``clk`` domain. APPLY reads back
-``apply_toggle != taken_toggle``.
+The APPLY write copies all staging registers into a pending set at the
+``axil_clk`` edge that accepts the write, and toggles ``apply_toggle`` in the
+same domain. The core keeps ``taken_toggle`` in the ``clk`` domain. APPLY
+reads back ``apply_toggle != taken_toggle``.
 
 When the first detection of a pass issues, the issue-stage copy of the
 parameters loads from the pending set, and ``taken_toggle`` loads
 ``apply_toggle``. Both take the values from before that edge. Each pass start
 reloads the pending set, so a core reset loses no parameters.
 
-An APPLY write and a pass start can fall on the same edge. The pass then takes
-the previous pending set, and APPLY keeps reading 1 until the next pass start
-takes the new set. Staging writes after APPLY change only the staging
-registers and do not reach the pass that APPLY applies to.
+An APPLY write accepted at edge E and a pass start at the same edge meet. The
+pass then takes the previous pending set, and APPLY keeps reading 1 until the
+next pass start takes the new set. A pass that starts at the next ``clk`` edge
+or later takes the new set. Staging writes after APPLY change only the
+staging registers and do not reach the pass that APPLY applies to.
 
 A second APPLY write before a pass start has taken the first replaces the
 pending set, and the next pass start takes the new values. It also toggles
 ``apply_toggle`` back, so APPLY reads 0 although a set is pending. Software
 must therefore write APPLY only while it reads 0.
+
+A core reset clears ``taken_toggle`` and leaves ``apply_toggle``. After an odd
+number of APPLY writes since the last AXI4-Lite reset, APPLY therefore reads 1
+after a core reset until the next pass start, although that pass takes the
+set already in use.
 
 7.2 Parameters travelling with the pass
 ---------------------------------------
@@ -355,7 +375,8 @@ even when passes of one detection follow each other.
 -----------------------
 
 The status bits and counters live in the ``clk`` domain, are reset by
-``rst_n`` only, and are read through the synchronous 2:1 crossing. The
+``rst_n`` only, and are read through the synchronous 2:1 crossing. They read 0
+while ``rst_q`` is asserted. The
 counters count passes completed, detections accepted, inliers, map words
 written, stall cycles and busy cycles. The stall-cycle counter lets the
 testbench measure the forced stall share.
@@ -391,20 +412,26 @@ accumulators, the result queue and its credits, the reduction unit and the
 result stream, the counters, the core parameter copies and ``taken_toggle``.
 ``stall_q`` resets to 1. The staging and pending registers keep their values,
 so the next pass after the reset uses the last applied set. AXI4-Lite accesses
-during a core reset complete normally, and the counters and STATUS read their
-reset values. The map memories are not reset and keep their contents.
+during a core reset complete normally. The counters and STATUS read 0 while
+``rst_q`` is asserted, and STATUS reads 0x0000_0004 after the reset until
+traffic starts, because ``stall_q`` is 1. The map memories are not reset and
+keep their contents.
 
 An AXI4-Lite reset alone clears the staging registers, the pending set,
 ``apply_toggle`` and the handshake state of the slave. The core runs on, and
 passes that start after the reset take the reset values from the pending set.
 APPLY may read 1 until the next pass start, because ``taken_toggle`` may be 1.
 
-No port accepts a transfer while the logic behind it is in reset.
-``s_det_tready``, ``s_map_tready`` and ``m_res_tvalid`` are 0 from the first
-``clk`` edge that samples ``rst_n`` low until the second edge that samples it
-high. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 while ``axil_rst_q`` is
-asserted.
+No port accepts a transfer while the logic behind it is in reset. The ready
+and valid registers of each port take the reset port itself into their next
+state, besides the entry register, so they clear at the first edge that
+samples the reset low and rise no earlier than one cycle after the entry
+register releases. ``s_det_tready``, ``s_map_tready`` and ``m_res_tvalid``
+are 0 from the first ``clk`` edge that samples ``rst_n`` low until the second
+edge that samples it high. ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the
+first ``axil_clk`` edge that samples ``axil_rst_n`` low until the second edge
+that samples it high.
 
 9 Clocks and modes
 ==================
@@ -456,171 +483,235 @@ The minimum external delay is 0 for all ports.
 
 The outline is a rectangle 1.5 times as wide as it is tall, at a starting
 utilization of 63%. The core area A is the synthesized cell area with scan
-flops, A_cells, plus the macro area, divided by 0.63. The macro area at R = 4
-is 16 x 16.72 x 84.0 = 22,472 um2. The core height is H = sqrt(A / 1.5) and
-its width W = 1.5 H.
+flops, A_cells, plus the macro area, divided by 0.63. The core height is
+H = sqrt(A / 1.5), snapped to 2.16 um (eight rows), and the width W = 1.5 H,
+snapped to 0.432 um. The die adds 3.24 um on the west and east sides and
+2.16 um on the south and north sides, which keeps it at 1.5:1.
 
-The figures below use the cell area estimated in section 12 (12,000 um2 at
-R = 4). They are placeholders, to be fixed at RTL freeze from the measured
-area.
+The table below gives the outline derived from the frozen RTL at R = 5, with
+the cell area of the synthesized netlist of runs/01_sizing.rst and every flop
+counted at the area of its scan twin. The floorplan script writes these
+figures into its report.
 
 ================================  =========================================  ==============
-Quantity                          Derivation                                 Placeholder
+Quantity                          Derivation                                 Value
 ================================  =========================================  ==============
-Cell area with scan flops         to be measured at RTL freeze               12,000 um2
-Macro area                        16 x 16.72 x 84.0                          22,472 um2
-Core area A                       (12,000 + 22,472) / 0.63                   54,717 um2
-Core height H                     sqrt(A / 1.5)                              191.0 um
-Core width W                      1.5 H                                      286.5 um
-Centre channel                    H - 2 x 84.0                               23.0 um
+Cell area with scan flops         synthesized netlist, 15,112 flops          10,438.4 um2
+Macro area                        20 x 16.72 x 84.0                          28,089.6 um2
+Core area A                       (10,438.4 + 28,089.6) / 0.63               61,156 um2
+Core height H                     sqrt(A / 1.5), snapped                     200.880 um
+Core width W                      1.5 H, snapped                             301.536 um
+Die                               W + 6.48 by H + 4.32                       308.016 x 205.200 um
+Die area                                                                     63,205 um2
+Utilization                       (cells + macros) / (W x H)                 63.61 %
+Centre channel                    H - 2 x 84.0                               32.880 um
 ================================  =========================================  ==============
 
-The centre channel must be at least 14 um plus the macro halos on both sides,
-so H must reach 182 um plus two halos. It changes by dH = 1 / (2 x 0.63 x 1.5
-x H), about 2.8 um per 1,000 um2 of cell area. Without halos the arrangement
-needs at least 1.5 x 182^2 x 0.63 - 22,472 = 8,830 um2 of cells at R = 4, and
-the halos raise that figure. The arrangement is checked against the measured
-area before R is chosen.
+The centre channel must hold at least 14 um of rows between the halos of
+2.16 um on either side, which needs 18.3 um. At R = 4 the measured cell area
+gives a core 181 um tall and a centre channel of 13.4 um, so the arrangement
+fails there (runs/01_sizing.rst). At R = 5 it leaves 28.6 um of rows.
 
 10.2 Macro arrangement and channels
 -----------------------------------
 
-Data flows from west to east. A front-end strip (FE) on the west edge holds
-the ingress, the gate and the register slave. R lane columns follow, and a
-reduction strip (BE) lies on the east edge.
+Data flows from west to east. A front strip on the west edge holds the
+ingress, the gate and the register slave. The five lane columns follow. A
+strip is sized from its units' cell area at 60% density plus one halo, and is
+left out when its units need less than 7 um of width. The reduction unit needs
+about 175 um2, so it has no strip of its own and is placed at the east end of
+the centre channel, and its width goes to the lanes. The front units need
+1,726 um2, which gives a strip of 16.8 um. The lane columns take equal widths
+on the 0.432 um grid, and the front strip takes the remainder.
 
-The top macro row, banks 2 and 3 of each lane, is flush with the top core
-edge. The bottom row, banks 0 and 1, is flush with the bottom core edge. In
-each lane column the two macros of a row face each other across a pin channel
-of about 25 um. The left macro is mirrored (MY) and the right one placed in
-R0, so that the pins of both face the channel. The column select of a bank
-pair and its output registers are placed in its pin channel, next to the pins.
+The table below gives the widths of the built floorplan.
 
-The rotators, the address generators, the broadcast and the map bus run east
-in the centre channel. The row select, the scorers and the result entries
-fill the mouths of the pin channels on either side of it, since the centre
-channel alone cannot hold a lane's logic. ``stall_q`` sits at the centre.
+=================  ==========  =================================================
+Region             Width       Content
+=================  ==========  =================================================
+Front strip        18.576 um   ingress, gate, register slave
+Lane column        56.592 um   four macros of one lane, its pin channel
+Pin channel        23.152 um   column select of each bank pair, lane logic
+Centre channel     32.880 um   rotators, address generators, broadcast, map bus,
+                               the reduction unit at its east end
+Back strip         none
+Macro halo         2.16 um     on every side of each macro
+=================  ==========  =================================================
 
-The strip widths follow from each unit's placed cell area at about 60% local
-density, and the width saved goes to the pin channels. The width of the core
-is shared as W = w_FE + w_BE + R (2 x 16.72 + c), with c the pin channel. At
-R = 4, with w_BE of about 10 um and c of about 25 um, this leaves about 43 um
-for the FE strip. A lane column then offers 58.4 x 191.0 - 4 x 1,404.5 =
-5,540 um2 outside its macros before halos. That holds the 3,000 to
-3,400 um2 of a lane's placed cells at 54 to 61%. All these widths are to be
-fixed at RTL freeze.
+The bottom row, banks 0 and 1 of each lane, is flush with the bottom core
+edge. The top row, banks 2 and 3, stands 0.024 um (half an M4 pitch) below
+the top core edge, because a flipped macro puts its pins that far off the M4
+tracks. In each lane column the two macros of a row face each other across the
+pin channel. The macro pins lie on the macro's west edge, and the address,
+enable and clock pins at its top end. The top row is therefore flipped upside
+down, so that these pins face the centre channel, where the addresses and the
+stall arrive. The orientations are listed below.
 
-Each macro keeps a halo, and channels narrower than 14 um are blocked. The
-floorplan script places the macros by query from R and the core size.
+====  ======  =====  ===========
+Bank  Row     Side   Orientation
+====  ======  =====  ===========
+0     bottom  left   MY
+1     bottom  right  R0
+2     top     left   R180
+3     top     right  MX
+====  ======  =====  ===========
+
+Any gap between a macro and a neighbour or the core edge that leaves less than
+14 um of rows between halos is blocked. The built floorplan has no such gap.
+``stall_q`` is fixed at the centre of the core. The floorplan script finds the
+macros by query and derives every figure above from the netlist, so it
+stops with an error when a channel would be too narrow.
 
 10.3 Pins
 ---------
 
-The port sides follow the data flow, as listed below.
+The port sides follow the data flow, as listed below. The west and east pins
+are on M4 and the south pins on M5.
 
 ===========  ==========================================================  =====
 Side         Ports                                                       Pins
 ===========  ==========================================================  =====
 west         ``s_det_*`` (131), ``s_map_*`` (141)                        272
 east         ``m_res_*``                                                 67
-south        ``s_axil_*`` (106), ``scan_*`` (33), resets (2)             141
+south        ``s_axil_*`` (106), resets (2), ``scan_*`` (33)             141
 southwest    ``clk``, ``axil_clk``                                       2
 ===========  ==========================================================  =====
 
-The west edge carries 272 pins over 191 um, or one pin per 0.70 um, which
-leaves the edge far from pin-limited. The AXI4-Lite pins are placed on the
-south edge next to the register slave in the southwest corner of the FE
-strip.
+The west edge carries 272 pins over 200.9 um, or one pin per 0.74 um, so it is
+not pin-limited. The AXI4-Lite and reset pins take the south edge from the
+front strip to the right-hand macro of lane 0, next to the register slave.
+The scan pins take the rest of the south edge. Both clocks enter on M5 at the
+south edge, 1 and 2 um inside the west core edge.
 
 10.4 Clock tree
 ---------------
 
-The clock enters at the southwest corner, where the radar clock spine of the
-SoC ends. ``clk`` runs up the FE strip to the centre channel and then east
-along it as a spine on M6 and M7, at double width and spacing. The spine has a
-tap for each lane column, the FE and the BE. Below each tap the tree builder
-balances the flip-flops and clock gates. All gated nets are listed when the
-tree is built, and the clock gates stand at the same depth below each tap.
+The clocks enter at the southwest corner, where the radar clock spine of the
+SoC ends. The tree is built in the steps below.
 
-The SRAM clock pins are taken off before the tree is built and hung on the
-register tree after it, because the builder otherwise gives the macros a tree
-of their own that arrives early. ``axil_clk`` is balanced to the same
-insertion delay as ``clk``.
+1. The SRAM clock pins are taken off the clock net, because the tree builder
+   otherwise gives the macros a tree of their own that arrives early.
+2. Each clock gate is copied once for every group of at most 24 registers
+   within 20 um, and each copy is placed at the middle of its group. The copies
+   then stand at leaf level, so a gate's clock arrives with its registers' and
+   its enable keeps the whole cycle. The gates are locked while the tree is
+   built, because the builder otherwise moves them away from their registers.
+3. The tree builder balances the registers and gate copies of each clock, with
+   a BUFx12f root buffer, BUFx4 to BUFx12f in the tree, sink clusters of at
+   most 30 um, tree buffers at most 60 um apart and a target slew of 35 ps at
+   SS. Clock nets route on M4 to M7.
+4. Each SRAM clock pin gets a BUFx8 of its own beside the macro, fed from the
+   net that feeds the nearest leaf buffer of the same clock, since a macro's
+   clock pin loads as much as about forty register pins. A macro that still
+   arrives more than 15 ps after the registers' mean is fed one level further
+   up.
+5. ``axil_clk``, with few registers, comes out early. BUFx4 delay buffers are
+   added at its root until its mean latency is within 7.5 ps of that of
+   ``clk``.
 
-The limits below apply across all sinks of both clocks, SRAM clock pins
-included, and come from balancing with the neighbouring DSP cluster.
+The buffer spacing was bound after the first tree, on which single wires ran
+100 um to a gate and the clock slew reached 80 ps at SS. On the first tree each
+gate also stood near the root, and the enable paths from the stall failed by
+up to 277 ps (runs/02_first_route.rst). The final layout has 1,068 gate copies.
 
-=================  =======
-Quantity           Limit
-=================  =======
-Insertion delay    380 ps
-Skew               60 ps
-=================  =======
+The limits apply across all sinks of both clocks, SRAM clock pins included,
+and come from balancing with the neighbouring DSP cluster. The table below
+gives the limits and the figures that the clock report script measured over
+all 15,132 sinks of the extracted final layout (runs/02_first_route.rst).
 
-The farthest sinks lie about 95 + 287 + 84 = 466 um of route from the entry,
-which puts the estimated insertion at 340 to 410 ps, close to the limit. A
-trial tree is therefore built on the first placement and measured.
+======  ==============  =========  ===============
+Corner  Insertion (ps)  Skew (ps)  Worst slew (ps)
+======  ==============  =========  ===============
+Limit   380             60
+SS      328.6           34.6       55.4
+TT      244.9           25.1       43.2
+FF      197.8           20.5       38.0
+======  ==============  =========  ===============
 
 10.5 Power grid
 ---------------
 
-M8 and M9 carry a power mesh. Straps on M5 to M7 join it to the M1 and M2
-rails and, over the macros, to their M4 supply pins. The block is fed over its
-M9 pins. Static IR drop is limited to 3% of the supply on each rail (18.9 mV
-at 0.63 V). The power figure of each SRAM is 2.5 mW at one read per cycle,
-40 mW for 16 macros, which is an estimate on the abstract model. The
-standard-cell power comes from the activity of the workload run and is to be
-measured.
+M8 and M9 carry a power mesh, and the block is fed over its M9 pins. Straps on
+M5 to M7 join it to the M1 and M2 rails and, over the macros, to their M4
+supply pins, which the M5 straps cross. The straps are listed below.
+
+=====  ==========  ============  ==========  ===========
+Layer  Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=====  ==========  ============  ==========  ===========
+M1/M2  0.018       rails         0.54        rows
+M5     0.120       0.072         5.40        0.300
+M6     0.288       0.096         5.40        0.513
+M7     0.544       0.128         10.80       1.200
+M8     1.600       1.600         21.60       3.000
+M9     1.600       1.600         21.60       3.000
+=====  ==========  ============  ==========  ===========
+
+The via arrays from M6 up use cut pitches of 0.078 um (M6 to M8) and
+0.114 um (M8 to M9), because the default arrays break the cut spacing rules.
+Static IR drop is limited to 3% of the supply on each rail (18.9 mV at
+0.63 V). The power figure of each SRAM is 2.5 mW at one read per cycle, 50 mW
+for the 20 macros, which is an estimate on the abstract model. The
+standard-cell power comes from the activity of the workload run. No IR-drop
+figure is recorded in a run yet.
 
 10.6 Routing layers
 -------------------
 
-Signals route on M1 to M7. M8 and M9 carry only power. The macros use M1 to
-M4 internally and have their pins on M4.
+Signals route on M2 to M7, and M1 is left to the cells. M8 and M9 carry only
+power. The macros use M1 to M4 internally and have their pins on M4.
 
 11 Scan
 =======
 
-The design has full scan in 16 chains of ASAP7 scan flops. Chains 0 to 14
-hold the ``clk`` flip-flops, balanced in length, and chain 15 holds the
-``axil_clk`` flip-flops. The scan flops have only a QN output, so the data
-inverts at each flip-flop of a chain. The chains are stitched by location after global
-placement, and ``scan_out`` is tied low in the RTL until then. ``scan_en``
-gets a buffer tree.
+The design has full scan in 16 chains of ASAP7 scan flops. Every flop of the
+synthesized netlist is swapped for its scan twin before placement. The chains
+are stitched by location after global placement, in vertical stripes 4 um
+wide, up one stripe and down the next. Chains 0 to 14 hold the ``clk``
+flip-flops and chain 15 the ``axil_clk`` flip-flops, as listed below for the
+layout of runs/02_first_route.rst.
+
+========  ============  =====================
+Chains    Clock         Flip-flops per chain
+========  ============  =====================
+0 to 11   ``clk``       955
+12 to 14  ``clk``       954
+15        ``axil_clk``  790
+========  ============  =====================
+
+The scan flops have only a QN output, so the data inverts at each flip-flop of
+a chain. ``scan_out`` is tied low in the RTL, and only the final netlist holds
+the chains. ``scan_en`` gets a buffer tree.
 
 Clock gating uses the kit's integrated clock gate behind ``rmm_clock_gate``,
 whose test enable (``SE``) is ``scan_en``, so the gated flip-flops are clocked
-during shift. The SRAM enables are low while ``scan_en`` is 1. The chain
-lengths are to be measured after stitching.
+during shift. The SRAM enables are low while ``scan_en`` is 1.
+``tests/scan/run.sh`` shifts a pattern through each chain of the final netlist.
 
 12 Sizing parameter R
 =====================
 
-The first synthesis at R = 4 counts the cells. R is then set, within 2 to 5,
-to the value whose placed count comes nearest 85,000 cells among the values
-whose floorplan closes, and the floorplan is scaled with it. The sign-off
-command fits up to about 110,000 synthesized cells in one level, and R may go
-below its range if trial synthesis exceeds that.
+The first synthesis was made at R = 4 and R = 5 (runs/01_sizing.rst). R is
+set, within 2 to 5, to the value whose placed count comes nearest 85,000 cells
+among the values whose floorplan closes. The sign-off command fits up to about
+110,000 synthesized cells in one level, which both values stay well below. The
+table below gives the measured figures and the outline of each value.
 
-The estimate at R = 4 is 11,000 to 13,000 cells per lane, of which about
-2,400 are flip-flops, and about 8,000 outside the lanes. That is 55,000 to
-60,000 synthesized and 75,000 to 90,000 placed after scan, the clock tree and
-repair. The synthesized cell area is expected near 12,000 um2. The macro area
-scales with R as 4R x 1,404.5 um2. The table below is filled from the
-synthesis runs.
+===  ======  ==========  ==================  ==========  =============================
+R    Macros  Macro area  Synthesized cells   Cell area   Outline at 63%
+===  ======  ==========  ==================  ==========  =============================
+2    8       11,236 um2  not synthesized                 core below two macro rows
+3    12      16,854 um2  not synthesized                 core below two macro rows
+4    16      22,472 um2  48,444              8,615 um2   centre channel 13.4 um, fails
+5    20      28,090 um2  58,670              10,438 um2  centre channel 32.9 um, closes
+===  ======  ==========  ==================  ==========  =============================
 
-===  ======  ==========  ==================  ==================  ==============
-R    Macros  Macro area  Synthesized cells   Cell area           Core outline
-===  ======  ==========  ==================  ==================  ==============
-2    8       11,236 um2  to be measured      to be measured      to be derived
-3    12      16,854 um2  to be measured      to be measured      to be derived
-4    16      22,472 um2  to be measured      to be measured      to be derived
-5    20      28,090 um2  to be measured      to be measured      to be derived
-===  ======  ==========  ==================  ==================  ==============
-
-Two cases constrain the choice. At R = 3 the core comes out about 167 um tall,
-below two macro rows of 84 um, and needs another arrangement. At R = 5 the pin
-channels narrow to about 20 um.
+A lane came out at about 9,700 cells, of which 2,312 are flip-flops, against
+an earlier estimate of 11,000 to 13,000, so the cell area at R = 4 is about
+70% of the 12,000 um2 first assumed. Extrapolated from the measured area per
+lane (about 1,820 um2), R = 3 gives a core about 158 um tall and R = 2 about
+131 um, both lower than the 168 um of two macro rows. R is therefore set to
+5, with 20 macros. The placed count at R = 5 is 63,684 cells before the clock tree and
+repair, and 70,295 in the final layout.
 
 13 Timing budget
 ================
@@ -634,7 +725,7 @@ A scan flop's clock-to-output (77 to 94 ps for SDFHx1 in LVT at SS), its setup
 Edge  Stage       Content                                                Budget
 ====  ==========  =====================================================  =========================
 0     issue       FIFO read, arbitration, credit check                   530 ps
-1     broadcast   buffered wire to every lane, up to about 250 um        530 ps
+1     broadcast   buffered wire to every lane, up to about 270 um        530 ps
 2     rotate 1    Booth selection, first compressor levels               530 ps
 3     rotate 2    compressor tree to carry-save form                     530 ps
 4     rotate 3    carry-propagate add, rounding, translation, clamp      530 ps
@@ -664,8 +755,24 @@ after uncertainty and setup or clock-to-output:
 * ``m_res_*`` outputs, 694.4 - 350 - 21 - 94 = 229 ps from the output register
 * ``s_axil_*``, 1388.8 - 625 - 21 - 23 = 720 ps in and 649 ps out
 
-LVT is the base threshold. SLVT is used only on critical paths, within 35% of
-the cells.
+Synthesis maps to LVT and uses SLVT only on critical paths. The layout steps
+may also size cells to RVT. SLVT is limited to 35% of the cells.
+
+The table below gives the slack of the extracted final layout
+(runs/02_first_route.rst), with 5% OCV and the port budgets above.
+
+=========================  ===========
+Check                      Slack (ps)
+=========================  ===========
+SS setup                   +24.8
+SS hold                    +22.3
+FF setup                   +153.8
+FF hold                    +6.5
+=========================  ===========
+
+The stall and broadcast paths meet setup with at least 114 ps to spare and
+carry no exception. Of the 70,295 cells, 8.5% are SLVT, 16.6% LVT and 74.9%
+RVT.
 
 14 Verification and sign-off
 ============================
@@ -673,49 +780,93 @@ the cells.
 The reference model is a SystemVerilog package (``rmm_model_pkg``) that the
 testbench calls. The self-checking top-level testbench is written from this
 specification and the Interface specification, and compares each result beat
-with the model. Its runs are listed below.
+with the model. Its runs are listed below, by the plusarg that selects them.
 
-==================  ==================================================================
-Run                 Content
-==================  ==================================================================
-``test=workload``   sustained passes, source never idle, results always ready, prints
-                    ``FIGURE throughput_pct`` and gives the activity for power
-``test=stall``      the stall forced on at random for at least 30% of cycles, stalls
-                    right after reads, prints ``FIGURE stall_pct``
-``test=reset``      each reset alone and both together in mid-traffic, at minimum
-                    length, in each cycle of a transfer, and an access in the first
-                    cycle after each reset
-``test=tiles``      a tile right after a pass and a pass right after a tile, a map
-                    word arriving mid-pass
-``test=edges``      source pausing mid-pass, a detection in the first stalled cycle,
-                    a pass whose results leave with no further traffic
-``test=queue``      back-to-back one-detection passes against a stopped result stream
-``test=apply``      a new parameter set before every pass, APPLY during idle with
-                    staging writes after it, APPLY meeting a pass start
-==================  ==================================================================
+====================  ====================================================================
+Run                   Content
+====================  ====================================================================
+``test=workload``     sustained passes, source never idle, results always ready, prints
+                      ``FIGURE throughput_pct`` and gives the activity for power
+``test=stall``        the stall forced on at random for at least 30% of cycles, stalls
+                      right after reads, prints ``FIGURE stall_pct``
+``test=apply``        APPLY during idle with staging writes after it, APPLY accepted 1
+                      to 4 edges after a pass's first detection enters the FIFO, byte
+                      enables of the APPLY write
+``test=params``       a new parameter set before every pass, with back-to-back and
+                      one-detection passes
+``test=tiles``        a tile right after a pass and a pass right after a tile, both
+                      streams waiting at a boundary, a map word arriving mid-pass
+``test=edges``        window edges, rounding, saturation, gate thresholds, ties,
+                      one-detection passes under back-pressure, score saturation
+``test=queue``        back-to-back one-detection passes against a stopped result stream,
+                      a pass end beside a tile end, full rate at 8R + 1 detections
+``test=pause``        source pausing mid-pass and mid-tile, status while waiting, a last
+                      pass with no traffic after it
+``test=random``       random mixed traffic with back-pressure
+``test=reset_core``   core resets alone in mid-traffic at minimum length, starting and
+                      ending at both ``clk`` phases against ``axil_clk``, around APPLY,
+                      with a pass end in the issue register, and an access in the first
+                      cycle after the reset
+``test=reset_axil``   AXI4-Lite resets alone in mid-traffic and around APPLY
+``test=reset_both``   both resets at minimum length on schedules that assert and release
+                      them in either order
+====================  ====================================================================
 
 ``throughput_pct`` is 100 times the detections accepted over the cycles from
 the first acceptance to the last, with the map loaded first. ``stall_pct`` is
 taken from the STALL_CYCLES counter over the traffic window of the run. The
-specification's goals are at least 100% and at least 30%.
+goals are at least 100% and at least 30%. The RTL also carries assertions
+that no result entry is written while occupied, that no macro sees a read and
+a write in one cycle and that the credit count stays within 0 to 2. The
+simulator checks them in every run.
 
 The project's checks below cover what the sign-off command does not measure.
 
-* ``tests/xmodel`` runs the stall workload with a macro model that drives X
-  after a disabled cycle. It must fail, which shows the dependence on the
-  memory contract.
-* ``tests/latency`` measures the latency from the FIFO entry to the
-  accumulator update in each lane.
-* A scan shift simulation passes a pattern through each chain.
-* A short four-state simulation shows that no control output is unknown after
-  reset.
-* The floorplan check script holds the placed design to the outline,
-  utilization, keep-outs, pin sides, macro orientation, chains and routing
-  layers, and reports the density of each floorplan region.
-* The clock-tree report script measures insertion delay and skew over every
-  sink of both clocks, on the trial tree and on the final layout.
+================================  ============================================================
+Check                             Content
+================================  ============================================================
+``tests/xmodel``                  the stall run with a macro model that drives X after a
+                                  disabled cycle, which must fail and so shows the dependence
+                                  on the memory contract
+``tests/latency``                 latency from the FIFO entry to the accumulator update in
+                                  each lane, 10 cycles in all five
+``tests/xstate``                  a short four-state simulation in which no control output is
+                                  unknown after both resets
+``tests/scan/run.sh``             a pattern shifted through each of the 16 chains of the
+                                  final netlist
+``scripts/check_floorplan.tcl``   outline, utilization, keep-outs, pin sides, macro
+                                  orientation, supply pins, routing layers, taps and chains
+                                  of the placed design
+``scripts/region_density.tcl``    cell density of each floorplan region
+``scripts/clock_report.tcl``      insertion delay, skew and slew over every sink of both
+                                  clocks at each corner
+================================  ============================================================
 
 The block is flat, with no partitions, so there is no hierarchy to time flat.
 Sign-off runs on the level ``rmm`` in the modes ``func`` and ``shift``, with
-extracted parasitics at SS and FF. No measured figure exists yet. The results
-are to be measured and recorded with the run that made them.
+extracted parasitics at SS and FF. The layout of runs/02_first_route.rst is
+not signed off, and the equivalence of its routed netlist with the RTL was
+still to be proved when that run was recorded.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit a9a6610, which sets the lane count to five. The
+freeze figures are listed below, and the outline of section 10.1 is fixed by
+them.
+
+================================  ==========================
+Figure                            Value at freeze
+================================  ==========================
+Lanes                             5 (20 macros)
+Synthesized cells                 58,670
+Cell area with scan flops         10,438.4 um2
+Macro area                        28,089.6 um2
+Core                              301.536 x 200.880 um
+Die                               308.016 x 205.200 um
+Die area                          63,205 um2
+Utilization                       63.61 %
+================================  ==========================
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, which is recorded with the change.
