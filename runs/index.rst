@@ -1,0 +1,29 @@
+.. ----------------------------------------------------------------------------
+.. index.rst : table of the layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+=========
+rmm runs
+=========
+
+The table below lists every run that decided something. Slack is in ps at
+SS with 5 % OCV (hold also at FF), overflow is global-routing overflow on
+real capacity, DRC counts router violations, and area is standard-cell area
+in the layout.
+
+====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
+Run   Commit    Stage reached       Lanes       WNS    TNS     Hold SS/FF  Overflow  DRC  Area (um2)
+====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
+01    d19f75f   placement (trial)   4           +1.4   0       -4.6 / -    -         -    8,615 [1]
+01    d19f75f   placement           5           -1.4   -1.4    -4.6 / -    -         -    10,438 [1]
+02    626a23b   routed, views       5           +24.8  0       22.3 / 6.5  0         0    40,208 [2]
+03    a9a6610   whole sign-off      5           +32.9  0       21.4 / 4.2  0         0    11,870 [3]
+====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
+
+[1] synthesized area with scan flops, before placement. [2] all cells
+including taps and fill. [3] the sign-off's cell_area_um2, without fill,
+decap and taps.
+
+Records: 01_sizing.rst (first synthesis and the lane count),
+02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
+(the first whole sign-off run).
