@@ -88,8 +88,6 @@ module rmm #(
   logic [LANES-1:0][15:0] pending_sin;
   logic [LANES-1:0][15:0] pending_tx;
   logic [LANES-1:0][15:0] pending_ty;
-  logic                   apply_toggle;
-  logic                   taken_toggle;
   logic                   parameter_load;
 
   logic                   det_valid;
@@ -154,8 +152,6 @@ module rmm #(
     .pending_sin        (pending_sin),
     .pending_tx         (pending_tx),
     .pending_ty         (pending_ty),
-    .apply_toggle       (apply_toggle),
-    .taken_toggle       (taken_toggle),
     .parameter_load     (parameter_load),
     .entry_release      (entry_release),
     .det_valid          (det_valid),
@@ -307,10 +303,9 @@ module rmm #(
     .pending_sin        (pending_sin),
     .pending_tx         (pending_tx),
     .pending_ty         (pending_ty),
-    .apply_toggle       (apply_toggle),
     .clk                (clk),
     .reset              (rst_q),
-    .taken_toggle       (taken_toggle),
+    .parameter_taken    (parameter_load),
     .pass_active        (pass_active),
     .tile_active        (tile_active),
     .stall_q            (stall_q),

@@ -30,8 +30,6 @@ module rmm_ingress #(
   input  logic [LANES-1:0][15:0] pending_sin,
   input  logic [LANES-1:0][15:0] pending_tx,
   input  logic [LANES-1:0][15:0] pending_ty,
-  input  logic                   apply_toggle,
-  output logic                   taken_toggle,
   output logic                   parameter_load,
 
   // Result queue credit
@@ -318,15 +316,6 @@ module rmm_ingress #(
       pose_sin <= pending_sin;
       pose_tx  <= pending_tx;
       pose_ty  <= pending_ty;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      taken_toggle <= 1'b0;
-    end
-    else if (parameter_load) begin
-      taken_toggle <= apply_toggle;
     end
   end
 

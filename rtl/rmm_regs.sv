@@ -37,12 +37,11 @@ module rmm_regs #(
   output logic [LANES-1:0][15:0] pending_sin,
   output logic [LANES-1:0][15:0] pending_tx,
   output logic [LANES-1:0][15:0] pending_ty,
-  output logic                   apply_toggle,
 
   // Core side, clk
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   taken_toggle,
+  input  logic                   parameter_taken,
   input  logic                   pass_active,
   input  logic                   tile_active,
   input  logic                   stall_q,
@@ -229,12 +228,44 @@ module rmm_regs #(
     end
   end
 
+  logic apply_toggle;
+
   always_ff @(posedge axil_clk) begin
     if (axil_reset) begin
       apply_toggle <= 1'b0;
     end
     else if (apply_write) begin
       apply_toggle <= !apply_toggle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // APPLY pending flag, clk domain
+  // --------------------------------------------------------------------------
+  // The pending set loads at the axil_clk edge that ends the APPLY write, and
+  // a take at that edge still gets the earlier set. The flag is therefore set
+  // at the next clk edge, where a take already gets the new set and wins. A
+  // core reset takes nothing and leaves the flag alone.
+
+  logic apply_toggle_seen;
+  logic apply_loaded;
+  logic apply_pending;
+
+  assign apply_loaded = apply_toggle != apply_toggle_seen;
+
+  always_ff @(posedge clk) begin
+    if (axil_reset) begin
+      apply_toggle_seen <= 1'b0;
+      apply_pending     <= 1'b0;
+    end
+    else begin
+      apply_toggle_seen <= apply_toggle;
+      if (parameter_taken && !reset) begin
+        apply_pending <= 1'b0;
+      end
+      else if (apply_loaded) begin
+        apply_pending <= 1'b1;
+      end
     end
   end
 
@@ -324,7 +355,7 @@ module rmm_regs #(
     case (read_word)
       ID_ADDRESS           : read_value = ID_VALUE;
       STATUS_ADDRESS       : read_value = reset ? 32'd0 : status;
-      APPLY_ADDRESS        : read_value = {31'd0, apply_toggle != taken_toggle};
+      APPLY_ADDRESS        : read_value = {31'd0, apply_pending};
       VX_ADDRESS           : read_value = {16'd0, staging_vx};
       VY_ADDRESS           : read_value = {16'd0, staging_vy};
       THRESHOLD_ADDRESS    : read_value = {16'd0, staging_threshold};
