@@ -35,9 +35,12 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* DFFASRHQN
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The die was fixed at RTL freeze from 63 % utilization at 1.5:1 and stays
+# so whatever the netlist holds now; doc/spec.rst gives the derivation.
 set utilization_target  0.63
-set core_utilization    [env_default CORE_UTILIZATION $utilization_target]
 set aspect_ratio        1.5
+set die_width           308.016
+set die_height          205.200
 set row_height          0.270
 set core_grid_y         2.160         ;# 8 rows, also a multiple of the M4 pitch
 set core_grid_x         0.432         ;# 8 sites, also a multiple of the M5 pitch
@@ -71,6 +74,7 @@ set broadcast_to        {lanes*.lane.operand_*}
 # ----------------------------------------------------------------------------
 set setup_margin        10.0          ;# ps, for the wires still to come
 set hold_margin         10.0          ;# ps, flat timing reads hold a little worse
+set eco_hold_margin     10.0          ;# ps, on the extracted routed layout
 
 # ----------------------------------------------------------------------------
 # Taps and layers

@@ -13,10 +13,6 @@ file mkdir $reports_dir
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-proc snap {value grid} {
-    expr {round($value / $grid) * $grid}
-}
-
 proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
 }
@@ -73,11 +69,8 @@ if {$front_area == 0.0 || $back_area == 0.0} {
 # ----------------------------------------------------------------------------
 # Core and die
 # ----------------------------------------------------------------------------
-set core_area     [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height   [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_grid_y]
-set core_width    [snap [expr {$core_height * $aspect_ratio}] $core_grid_x]
-set die_width     [expr {$core_width + 2 * $margin_x}]
-set die_height    [expr {$core_height + 2 * $margin_y}]
+set core_width    [expr {$die_width - 2 * $margin_x}]
+set core_height   [expr {$die_height - 2 * $margin_y}]
 set core_x0       $margin_x
 set core_y0       $margin_y
 set core_x1       [expr {$core_x0 + $core_width}]

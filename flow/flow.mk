@@ -12,16 +12,11 @@ LAYOUT_SDC     ?= constraints/func.sdc
 LAYOUT_LOGS     = $(LAYOUT_DIR)/logs
 LAYOUT_REPORTS  = $(LAYOUT_DIR)/reports
 
-# A trial outline at another utilization than the specification's 63 %
-# takes LAYOUT_UTILIZATION, for example 0.585.
-LAYOUT_UTILIZATION ?=
-
 LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) \
              REPORTS_DIR=$(LAYOUT_REPORTS) \
              SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
              SDC_FILE=$(LAYOUT_SDC) \
-             NUM_CORES=$(LAYOUT_THREADS) \
-             CORE_UTILIZATION=$(LAYOUT_UTILIZATION)
+             NUM_CORES=$(LAYOUT_THREADS)
 
 LAYOUT_COMMON = flow/config.tcl $(LAYOUT_SDC) constraints/common.tcl
 
@@ -75,7 +70,10 @@ $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.def &: $(LAYOUT_DIR)/4_cts.odb f
 $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,route,5_route)
 
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def &: $(LAYOUT_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_2_eco.odb $(LAYOUT_DIR)/5_2_eco.def &: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,eco,5_2_eco)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def &: $(LAYOUT_DIR)/5_2_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,final,6_final)
 
 # ----------------------------------------------------------------------------
@@ -176,12 +174,13 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan place cts route final gds views layout-check density clock-report clock-report-final layout-image
+.PHONY: floorplan place cts route eco final gds views layout-check density clock-report clock-report-final layout-image
 
 floorplan: $(LAYOUT_DIR)/2_3_power.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_2_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(VIEW_FILES) clock-report-final
@@ -190,3 +189,20 @@ density: $(LAYOUT_REPORTS)/region_density.rpt
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_tree_4_cts_$(corner).rpt)
 clock-report-final: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_tree_6_final_$(corner).rpt)
 layout-image: $(LAYOUT_DIR)/3_place.png
+
+# ----------------------------------------------------------------------------
+# Check on a bad input
+# ----------------------------------------------------------------------------
+# The floorplan check must fail on a layout whose die is one row taller than
+# the frozen outline.
+FAULT_DIR = build/faults/outline
+
+.PHONY: layout-check-fault
+
+layout-check-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_wrong_outline.tcl
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	SOURCE_DIR=$(LAYOUT_DIR) RESULTS_DIR=$(FAULT_DIR) $(PNR) tests/cases/floorplan_wrong_outline.tcl > $(FAULT_DIR).log 2>&1
+	if RESULTS_DIR=$(FAULT_DIR) REPORTS_DIR=$(FAULT_DIR)/reports CHECK_STAGE=3_place $(PNR) scripts/check_floorplan.tcl \
+	    >> $(FAULT_DIR).log 2>&1; then echo "floorplan check passed a die off the frozen outline"; exit 1; fi
+	grep '^FAIL outline' $(FAULT_DIR).log

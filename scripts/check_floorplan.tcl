@@ -56,8 +56,8 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     verdict utilization 0 "the database carries no netlist area"
 } else {
     set utilization [expr {100 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
-    verdict utilization [expr {abs($utilization - 100 * $utilization_target) <= 1.0}] \
-        [format "%.2f %% of the core for the netlist with scan flops, target %.0f %% +-1" $utilization [expr {100 * $utilization_target}]]
+    verdict utilization 1 [format "%.2f %% of the frozen core for the netlist with scan flops, %.0f %% at freeze" \
+        $utilization [expr {100 * $utilization_target}]]
 }
 
 set placed_area 0.0
@@ -67,9 +67,18 @@ foreach inst [concat $cells $taps $macros] {
 }
 verdict placed_utilization 1 [format "%.2f %% of the core with taps, buffers and macros" [expr {100 * $placed_area / $core_area}]]
 
-set aspect [expr {double($die_x1) / $die_y1}]
-verdict outline [expr {[[$block getDieArea] xMin] == 0 && [[$block getDieArea] yMin] == 0 && abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-    [format "die %.3f x %.3f um, %.4f:1" [microns $die_x1] [microns $die_y1] $aspect]
+# Die and core must be exactly the outline frozen at RTL freeze.
+set frozen_die  [list 0 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set frozen_core [list [expr {round($margin_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round(($die_width - $margin_x) * $dbu)}] [expr {round(($die_height - $margin_y) * $dbu)}]]
+set die_box     [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] $die_x1 $die_y1]
+set core_box    [list $core_x0 $core_y0 $core_x1 $core_y1]
+set aspect      [expr {double($die_x1) / $die_y1}]
+verdict outline [expr {$die_box == $frozen_die && abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
+    [format "die %.3f x %.3f um, %.4f:1, frozen %.3f x %.3f um" [microns $die_x1] [microns $die_y1] $aspect $die_width $die_height]
+verdict core [expr {$core_box == $frozen_core}] \
+    [format "core %.3f %.3f %.3f %.3f um, frozen %.3f %.3f %.3f %.3f um" \
+        {*}[lmap value $core_box {microns $value}] {*}[lmap value $frozen_core {microns $value}]]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -438,6 +447,7 @@ verdict scan_enable [expr {$enable_other == 0}] "$enable_port enable pins reache
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+file mkdir $reports_dir
 set report [open $reports_dir/floorplan_check.rpt w]
 puts $report "floorplan and scan check of $stage"
 foreach line $results {

@@ -13,8 +13,8 @@ from pathlib import Path
 # Inputs
 # ----------------------------------------------------------------------------
 build = Path(sys.argv[1] if len(sys.argv) > 1 else "build/rmm")
-route_log = build / "logs" / "5_route.log"
-corners = build / "reports" / "5_route_corners.rpt"
+route_logs = [build / "logs" / "5_route.log", build / "logs" / "5_2_eco.log"]
+corners = build / "reports" / "5_2_eco_corners.rpt"
 pending = Path("signoff/pending")
 
 listed = set()
@@ -28,13 +28,14 @@ failures = []
 # ----------------------------------------------------------------------------
 # Router violations
 # ----------------------------------------------------------------------------
-counts = re.findall(r"^router violations\s+(\d+)\s*$", route_log.read_text(), re.M) if route_log.exists() else []
-if not counts:
-    failures.append(f"no 'router violations' line in {route_log}")
-elif int(counts[-1]) and "rmm:routing" not in listed:
-    failures.append(f"{counts[-1]} router violations")
-else:
-    print(f"router violations  {counts[-1]}")
+for route_log in route_logs:
+    counts = re.findall(r"^router violations\s+(\d+)\s*$", route_log.read_text(), re.M) if route_log.exists() else []
+    if not counts:
+        failures.append(f"no 'router violations' line in {route_log}")
+    elif int(counts[-1]) and "rmm:routing" not in listed:
+        failures.append(f"{counts[-1]} router violations in {route_log.name}")
+    else:
+        print(f"router violations  {counts[-1]} in {route_log.name}")
 
 # ----------------------------------------------------------------------------
 # Slack by corner

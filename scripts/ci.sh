@@ -49,7 +49,7 @@ step signoff_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
 step synthesis "" make synth
 step layout "" make final views
 step route_check "ROUTE CHECK PASS" make route-check
-step layout_check "" make layout-check density clock-report-final
+step layout_check "" make layout-check density clock-report-final layout-check-fault
 step early "^SIGNOFF PARTIAL" make early
 step equivalence "" make equiv-final
 step own_tests "^[0-9]+ passed, 0 failed" make own-tests

@@ -93,3 +93,8 @@ min = 100.0
 [[goal]]
 figure = "bench_stall_pct"
 min = 30.0
+
+# Outline fixed at RTL freeze: 63% utilization at 1.5:1, die 308.016 x 205.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 63205.0
