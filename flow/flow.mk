@@ -95,19 +95,31 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds.py
 VIEWS_DIR     = $(LAYOUT_DIR)/views
 VIEW_CORNERS  = slow fast
 VIEW_MODES    = func shift
-VIEW_FILES    = $(VIEWS_DIR)/rmm.gds $(VIEWS_DIR)/rmm.lef $(VIEWS_DIR)/rmm.v $(VIEWS_DIR)/rmm_vt_mix.rpt \
+VIEW_FILES    = $(VIEWS_DIR)/rmm.gds $(VIEWS_DIR)/rmm.lef $(VIEWS_DIR)/rmm.v $(VIEWS_DIR)/rmm_power.v \
+                $(VIEWS_DIR)/rmm_vt_mix.rpt \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rmm_$(corner).lib $(VIEWS_DIR)/rmm_$(corner).spef) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/rmm_$(mode).sdc) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(mode)_$(corner).rpt))
 VIEW_INPUTS   = $(LAYOUT_DIR)/6_final.odb flow/config.tcl
 
+KIT_LEF_DIR   = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS     = $(foreach tag,L SL R,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(KIT_LEF_DIR)/fakeram_256x128.lef
+
 $(VIEWS_DIR)/rmm.gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	ln -f $< $@
 
-$(VIEWS_DIR)/rmm.lef $(VIEWS_DIR)/rmm.v $(VIEWS_DIR)/rmm_vt_mix.rpt &: $(VIEW_INPUTS) flow/view_abstract.tcl
+$(VIEWS_DIR)/rmm.lef $(VIEWS_DIR)/rmm.v $(VIEWS_DIR)/rmm_power.v &: $(VIEW_INPUTS) flow/view_abstract.tcl
 	$(call layout_stage,view_abstract,view_abstract,VIEWS_DIR=$(VIEWS_DIR))
-	@cat $(VIEWS_DIR)/rmm_vt_mix.rpt
+
+# The threshold mix is a limit of the specification, so the view fails when
+# SLVT is over it or when the count cannot be made.
+VT_MIX_DEF    ?= $(LAYOUT_DIR)/6_final.def
+
+$(VIEWS_DIR)/rmm_vt_mix.rpt: $(LAYOUT_DIR)/6_final.def scripts/vt_mix.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/vt_mix.py --def $< --lef $(CELL_LEFS) --report $@.part
+	mv $@.part $@
 
 # Extraction runs in the functional session of each corner, which also
 # writes the SPEF that the shift session and the model read.
@@ -129,9 +141,43 @@ $(VIEWS_DIR)/constraints/func.sdc: constraints/func.sdc constraints/common.tcl
 	@mkdir -p $(@D)
 	cp constraints/func.sdc $@
 	sed '/^set_driving_cell/d' constraints/common.tcl > $(@D)/common.tcl
+	! grep -q set_driving_cell $@ $(@D)/common.tcl
 
 $(VIEWS_DIR)/rmm_%.lib: $(VIEWS_DIR)/rmm_%.spef $(VIEWS_DIR)/constraints/func.sdc $(VIEW_INPUTS) flow/view_model.tcl
 	$(call layout_stage,view_model,view_model_$*,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+# The abstract and the models are read by the layout tool and by openroad,
+# the models alone by sta, and the final netlist with its SPEF by both
+# layout readers. An error in a log, or a failed check of the script,
+# fails the read-back. Warnings stay in the logs.
+READBACK_DIR  = $(VIEWS_DIR)/readback
+READBACK_LOGS = $(foreach reader,pnr openroad,$(READBACK_DIR)/abstract_$(reader).log $(READBACK_DIR)/netlist_$(reader).log) \
+                $(READBACK_DIR)/model_sta.log
+
+readback_reader = $(if $(filter pnr,$(1)),$(PNR),openroad -exit -no_splash -threads $(THREADS))
+
+define readback_recipe
+@mkdir -p $(READBACK_DIR)
+@echo "read-back: $(1) in $(2)"
+@$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) READBACK_STEP=$(1) $(3) flow/view_readback.tcl > $@.part 2>&1 \
+	|| { tail -20 $@.part; exit 1; }
+@! grep -E -i '^\[?error' $@.part || { echo "read-back: $(1) in $(2) gave the errors above"; exit 1; }
+@grep '^read-back' $@.part
+@mv $@.part $@
+endef
+
+$(READBACK_DIR)/abstract_%.log: $(VIEWS_DIR)/rmm.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rmm_$(corner).lib) flow/view_readback.tcl
+	$(call readback_recipe,abstract,$*,$(call readback_reader,$*))
+
+$(READBACK_DIR)/netlist_%.log: $(VIEWS_DIR)/rmm.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rmm_$(corner).spef) flow/view_readback.tcl
+	$(call readback_recipe,netlist,$*,$(call readback_reader,$*))
+
+# The wrapper around the block comes from the abstract's read-back.
+$(READBACK_DIR)/model_sta.log: $(READBACK_DIR)/abstract_openroad.log flow/view_readback.tcl
+	$(call readback_recipe,model,sta,sta -exit -no_splash)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -189,6 +235,56 @@ density: $(LAYOUT_REPORTS)/region_density.rpt
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_tree_4_cts_$(corner).rpt)
 clock-report-final: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_REPORTS)/clock_tree_6_final_$(corner).rpt)
 layout-image: $(LAYOUT_DIR)/3_place.png
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+.PHONY: handoff vt-mix vt-mix-cases layout-picture excerpts excerpts-cases readback-cases
+
+handoff: views $(READBACK_LOGS)
+	@for file in $(VIEW_FILES) $(READBACK_LOGS); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+	@echo "handoff: views in $(VIEWS_DIR), read back without error"
+
+vt-mix:
+	python3 scripts/vt_mix.py --def $(VT_MIX_DEF) --lef $(CELL_LEFS)
+
+# The threshold mix count on bad inputs: SLVT over the limit must end with
+# status 1, a line it cannot read or a missing file with status 2.
+VT_MIX_CASES = tests/cases/vt_mix
+
+vt-mix-cases:
+	python3 scripts/vt_mix.py --def $(VT_MIX_CASES)/slvt_over.def --lef $(CELL_LEFS); test $$? -eq 1
+	python3 scripts/vt_mix.py --def $(VT_MIX_CASES)/unparsed.def --lef $(CELL_LEFS); test $$? -eq 2
+	python3 scripts/vt_mix.py --def $(VT_MIX_CASES)/absent.def --lef $(CELL_LEFS); test $$? -eq 2
+	@echo "vt-mix-cases: each bad input failed as it should"
+
+layout-picture: $(LAYOUT_DIR)/layout.png
+
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --lef $(CELL_LEFS) --output $@.part.png
+	mv $@.part.png $@
+
+# Excerpts of a whole sign-off run for runs/
+SIGNOFF_OUT  ?= build/signoff/rmm
+EXCERPTS_DIR ?= build/excerpts
+
+excerpts: scripts/signoff_excerpts.py scripts/signoff_paths.tcl
+	python3 scripts/signoff_excerpts.py --signoff $(SIGNOFF_OUT) --output $(EXCERPTS_DIR) --threads $(THREADS)
+
+# The read-back must fail on an abstract whose pin stops short of the outline.
+readback-cases: flow/view_readback.tcl tests/cases/readback/rmm.lef
+	rm -rf build/faults/readback && mkdir -p build/faults/readback
+	cp tests/cases/readback/rmm.lef build/faults/readback/
+	if VIEWS_DIR=build/faults/readback READBACK_STEP=abstract $(PNR) flow/view_readback.tcl \
+	    > build/faults/readback.log 2>&1; then echo "read-back passed a pin off the outline"; exit 1; fi
+	grep 'does not reach the outline' build/faults/readback.log
+
+# The excerpts must fail on a run whose setup report ends before a slack.
+excerpts-cases:
+	rm -rf build/faults/excerpts && mkdir -p build/faults
+	if python3 scripts/signoff_excerpts.py --signoff tests/cases/signoff_excerpts --output build/faults/excerpts \
+	    > build/faults/excerpts.log 2>&1; then echo "excerpts passed a cut-off setup report"; exit 1; fi
+	grep 'holds no complete path' build/faults/excerpts.log
 
 # ----------------------------------------------------------------------------
 # Check on a bad input

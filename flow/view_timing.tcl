@@ -35,17 +35,82 @@ if {$corner eq "slow"} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Each section opens with a line "== title", which the excerpts look for.
 set report $views_dir/timing_${mode}_$corner.rpt
-report_tns                                                                 >  $report
-report_wns                                                                 >> $report
+set output [open $report w]
+puts $output "timing of the final layout, mode $mode, $corner corner, extracted parasitics, times in ps"
+close $output
+
+proc section {report title} {
+    set output [open $report a]
+    puts $output "\n== $title\n"
+    close $output
+}
+
+section $report "setup and hold summary"
 report_worst_slack -max                                                    >> $report
+report_tns -max                                                            >> $report
 report_worst_slack -min                                                    >> $report
+report_tns -min                                                            >> $report
 report_check_types -max_slew -max_capacitance -max_fanout                  >> $report
 report_clock_skew                                                          >> $report
+
+section $report "setup endpoints"
 report_checks -path_delay max -format end -group_path_count 20             >> $report
+section $report "hold endpoints"
 report_checks -path_delay min -format end -group_path_count 20             >> $report
+
+section $report "worst setup paths by path group"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3 >> $report
+section $report "worst hold paths by path group"
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 -group_path_count 3 >> $report
+
+# ----------------------------------------------------------------------------
+# Port timing by interface
+# ----------------------------------------------------------------------------
+# The budget of a port is its external delay in the constraints, counted
+# from the mean clock arrival at the registers. The block meets it when the
+# worst path through the port has no negative slack.
+proc port_path {delay direction ports} {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    with_output_to_variable text {
+        report_checks $side $ports -path_delay $delay -digits 1 -format full_clock_expanded
+    }
+    if {![regexp {(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        return {}
+    }
+    regexp {(-?\d+\.\d+)\s+-?\d+\.\d+\s+(?:[v^]\s+)?(?:input|output) external delay} $text -> external
+    regexp {Startpoint: (\S+)} $text -> start
+    regexp {Endpoint: (\S+)} $text -> end
+    regexp {clock (\S+) \(rise edge\)} $text -> clock
+    list $clock [expr {abs($external)}] $slack $start $end
+}
+
+section $report "port timing by interface against its budget"
+set output [open $report a]
+puts $output [format "%-8s %-6s %5s  %-9s %8s %8s %8s  %s" interface side ports clock budget setup hold "worst setup path"]
+set missing {}
+foreach interface {s_det_ s_map_ m_res_ s_axil_ scan_} {
+    foreach direction {input output} {
+        set ports [get_ports -quiet -filter "direction == $direction" ${interface}*]
+        if {![llength $ports]} {
+            continue
+        }
+        set setup [port_path max $direction $ports]
+        set hold  [port_path min $direction $ports]
+        if {![llength $setup] || ![llength $hold]} {
+            lappend missing "$interface $direction"
+            continue
+        }
+        lassign $setup clock budget setup_slack start end
+        puts $output [format "%-8s %-6s %5d  %-9s %8.1f %8.1f %8.1f  %s -> %s" $interface $direction [llength $ports] \
+            $clock $budget $setup_slack [lindex $hold 2] $start $end]
+    }
+}
+close $output
+if {[llength $missing]} {
+    error "no timed path through the ports of [join $missing {, }]"
+}
 
 set summary [open $views_dir/timing_${mode}_$corner.summary w]
 foreach delay {max min} {

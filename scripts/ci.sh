@@ -47,9 +47,9 @@ step signoff_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
 # Flow at full size through detailed routing
 # ----------------------------------------------------------------------------
 step synthesis "" make synth
-step layout "" make final views
+step layout "" make final handoff
 step route_check "ROUTE CHECK PASS" make route-check
-step layout_check "" make layout-check density clock-report-final layout-check-fault
+step layout_check "" make layout-check density clock-report-final layout-check-fault vt-mix-cases readback-cases excerpts-cases
 step early "^SIGNOFF PARTIAL" make early
 step equivalence "" make equiv-final
 step own_tests "^[0-9]+ passed, 0 failed" make own-tests

@@ -82,6 +82,13 @@ lappend lines ""
 lappend lines [format "insertion delay %6.1f ps, limit %.0f: %s" $insertion $insertion_limit [expr {$insertion <= $insertion_limit ? "met" : "missed"}]]
 lappend lines [format "skew            %6.1f ps, limit %.0f: %s" $skew $skew_limit [expr {$skew <= $skew_limit ? "met" : "missed"}]]
 
+# The neighbouring DSP cluster balances its own tree to the mean arrival of
+# clk at this block's sinks, from which the port budgets also count.
+set clk_latencies [lmap sink [lsearch -all -inline -index 0 $sinks clk] {lindex $sink 2}]
+set balance [expr {[tcl::mathop::+ {*}$clk_latencies] / [llength $clk_latencies]}]
+lappend lines [format "balance target  %6.1f ps, the mean clk insertion delay at %d sinks, to which the DSP cluster balances" \
+    $balance [llength $clk_latencies]]
+
 # Earliest and latest sinks name the branches to mend
 set ordered [lsort -real -index 2 $sinks]
 lappend lines ""
