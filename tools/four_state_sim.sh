@@ -9,4 +9,5 @@ file_list="$1"
 top="$2"
 shift 2
 
-exec poppy sim -f "$file_list" --top "$top" --threads 4 "$@"
+# The RTL has no time unit and takes the testbench's, as the sign-off bench
+exec poppy sim -f "$file_list" --top "$top" --threads 4 --timescale 1ns/1ps "$@"
