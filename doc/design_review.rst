@@ -4,7 +4,8 @@ Radar map-matching engine: design review
 
 The architecture was reviewed against the requirements before design work,
 by working concrete cases through it. A second review of the fix for DR-1
-added DR-12, and DR-13 is a fault of the first draft of that fix. The
+added DR-12, and DR-13 is a fault of the first draft of that fix. RF-1 is a
+fault of the APPLY status found in the RTL after its freeze. The
 table below gives each fault with its failing case, its severity, the fix and
 the test or run that covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -146,3 +147,20 @@ is named by its plusarg.
        the pipeline advances (Specification, section 6.3).
      - ``test=queue``, with back-to-back one-detection passes against a
        stopped result stream and a pass end beside a tile end
+   * - RF-1
+     - APPLY read back a toggle per write against a copy taken at each pass
+       start. Two APPLY writes before a pass start made APPLY read 0 while
+       the second set was still pending. After one APPLY taken by a pass and
+       a core reset alone, APPLY read 1 with nothing pending whenever the
+       number of APPLY writes since the AXI4-Lite reset was odd.
+     - minor
+     - APPLY reads a pending flag in the ``clk`` domain, set at the first
+       ``clk`` edge after the APPLY write and cleared by the pass start that
+       takes the latest set. The AXI4-Lite reset clears it, and the core
+       reset leaves it (Specification, section 7.1, and Interface
+       specification, sections 4.2 and 5).
+     - ``test=apply``, with two APPLY writes before a pass start and APPLY
+       one edge before, at and one edge after a pass start,
+       ``test=reset_core``, with a pending set across a core reset, a core
+       reset that first acts at a pass start, and a taken APPLY after an odd
+       and an even number of writes, and ``test=reset_axil``

@@ -69,17 +69,18 @@ The sequence below is expected at power-up.
 2. Release the resets.
 3. Load the map tiles, since the memories are not reset and hold no valid
    map after power-up.
-4. Write the staging registers and APPLY, and wait for APPLY to read 0 before
-   a further APPLY.
+4. Write the staging registers and APPLY. APPLY reads 1 until the first pass
+   takes the set, and a further APPLY before then replaces the set.
 5. Send detections.
 
-A core reset alone keeps the applied parameters and the map. A pass or result
-pass that it cuts is lost, so the detection source and the result sink should
-restart at a pass boundary. A sink that is not reset with the core must drop a
-result pass that ends without its last beat. An AXI4-Lite reset alone returns
-the parameters to their reset values, and software must write them and APPLY
-again. An AXI4-Lite master should share ``axil_rst_n``, since accesses in
-progress at the reset end without a response.
+A core reset alone keeps the applied parameters, a set still pending with
+APPLY at 1, and the map. A pass or result pass that it cuts is lost, so the
+detection source and the result sink should restart at a pass boundary. A sink
+that is not reset with the core must drop a result pass that ends without its
+last beat. An AXI4-Lite reset alone returns the parameters to their reset
+values with APPLY at 0, and software must write them and APPLY again. An
+AXI4-Lite master should share ``axil_rst_n``, since accesses in progress at
+the reset end without a response.
 
 3 Memory contract
 =================

@@ -216,14 +216,25 @@ Bits   Field        Meaning
 
 A write with ``s_axil_wstrb[0]`` and bit 0 both at 1 copies all staging
 registers into the pending set at the ``axil_clk`` edge that accepts the
-write, and toggles ``apply_toggle``. Any other write to APPLY does nothing. A
-read returns ``apply_toggle != taken_toggle`` in bit 0. The core takes the
-pending set, and sets ``taken_toggle`` to ``apply_toggle``, at the ``clk``
-edge at which the first detection of a pass issues. APPLY therefore reads 1
-from the write until a pass start has taken the set. A core reset clears
-``taken_toggle``, so after an odd number of APPLY writes since the last
-AXI4-Lite reset APPLY reads 1 after a core reset until the next pass start.
-Section 5 gives the outcomes of APPLY against other requests.
+write. Any other write to APPLY does nothing. A read returns the pending flag
+``apply_pending`` in bit 0.
+
+The core takes the pending set at the ``clk`` edge at which the first
+detection of a pass issues. The flag is set at the first ``clk`` edge after
+the edge that accepts the APPLY write. It is cleared at a pass start that
+takes the set of the latest APPLY write, which is any pass start from that
+first ``clk`` edge on. A pass start at the edge that accepts the write, or
+earlier, takes the previous pending set and leaves the flag set. APPLY
+therefore reads 1 from the write's response until a pass start has taken the
+set of the latest APPLY write, and then reads 0.
+
+An AXI4-Lite reset clears the flag and returns the pending set to its reset
+values, so APPLY reads 0 after it, although the next pass start takes those
+reset values. A core reset leaves the flag and the pending set unchanged, and
+no pass start takes a set while the core reset is asserted. After a core
+reset APPLY thus reads 1 only while a set is pending, and the first pass
+after the reset takes that set. Section 5 gives the outcomes of APPLY against
+other requests.
 
 4.3 Counters
 ------------
@@ -262,14 +273,13 @@ resource is given below.
    * - Case
      - Outcome
    * - APPLY write and pass start at the same ``clk`` edge
-     - The pass takes the previous pending set. APPLY keeps reading 1 until
-       the next pass start takes the new set. A pass that starts at the next
-       ``clk`` edge or later takes the new set.
+     - The pass takes the previous pending set, and APPLY keeps reading 1
+       until the next pass start takes the new set. A pass that starts at
+       the next ``clk`` edge or later takes the new set and clears APPLY.
    * - APPLY write while APPLY still reads 1
-     - The new write replaces the pending set, and the next pass start takes
-       the new values. The write also toggles ``apply_toggle`` back, so APPLY
-       reads 0 while that set is still pending. Software must wait for APPLY
-       to read 0 before it writes APPLY again.
+     - The new write replaces the pending set. APPLY keeps reading 1, and
+       the next pass start takes the values of the new write. The set of
+       the earlier write reaches no pass.
    * - Staging write after APPLY, before the pass start
      - Only the staging register changes, and a read returns the new value.
        The pass takes the set copied by APPLY. The new value reaches a pass
@@ -296,11 +306,12 @@ resource is given below.
        are written and read in the order 0, 1, 0, 1.
    * - Register read during a core reset
      - The read completes normally. The counters and STATUS read 0, and the
-       RW registers return their staging values. APPLY returns
-       ``apply_toggle != taken_toggle`` with ``taken_toggle`` cleared.
+       RW registers return their staging values. APPLY returns the pending
+       flag, which the core reset leaves unchanged.
    * - Register write during a core reset
-     - The write completes normally. An APPLY write loads the pending set,
-       which the first pass after the reset takes.
+     - The write completes normally. An APPLY write loads the pending set
+       and sets the pending flag, and the first pass after the reset takes
+       that set and clears the flag.
    * - AXI4-Lite write and read in the same cycle
      - The slave may accept them in either order or together, and both
        complete. When both address one register, the read returns the value
@@ -319,8 +330,12 @@ resource is given below.
    * - AXI4-Lite reset during a transfer
      - An access taken at the edge that first samples ``axil_rst_n`` low, or
        in progress, ends without a response, and the staging registers and
-       pending set return to their reset values. The core runs on, and a pass
-       in progress keeps the parameters that it took.
+       pending set return to their reset values. APPLY reads 0 after the
+       reset. The core runs on, and a pass in progress keeps the parameters
+       that it took. An APPLY write taken at that first edge still loads the
+       pending set, which holds that set for one ``axil_clk`` cycle before the
+       reset values replace it, so a pass that starts in those two ``clk``
+       cycles takes the set of the write that got no response.
    * - Core reset during an AXI4-Lite transfer
      - The transfer completes normally, as for any register access during a
        core reset.
@@ -345,7 +360,7 @@ way, and both clocks must run while either is low. No port accepts a transfer
 while the logic behind it is in reset, following reset rules (a) and (b) of
 section 1.
 
-A core reset alone leaves the staging registers, the pending set,
-``apply_toggle`` and the memory contents as they were. An AXI4-Lite reset
-alone leaves the core running, and passes that start after it take the reset
-values of the pending set. APPLY may then read 1 until the next pass start.
+A core reset alone leaves the staging registers, the pending set, the APPLY
+pending flag and the memory contents as they were. An AXI4-Lite reset alone
+clears the APPLY pending flag and leaves the core running, and passes that
+start after it take the reset values of the pending set.

@@ -327,30 +327,33 @@ into staging registers in the ``axil_clk`` domain and then writes APPLY.
 ---------
 
 The APPLY write copies all staging registers into a pending set at the
-``axil_clk`` edge that accepts the write, and toggles ``apply_toggle`` in the
-same domain. The core keeps ``taken_toggle`` in the ``clk`` domain. APPLY
-reads back ``apply_toggle != taken_toggle``.
+``axil_clk`` edge that accepts the write. APPLY reads back the pending flag
+``apply_pending``, which lives in the ``clk`` domain and tells whether the
+set of the latest APPLY write still waits for a pass.
 
 When the first detection of a pass issues, the issue-stage copy of the
-parameters loads from the pending set, and ``taken_toggle`` loads
-``apply_toggle``. Both take the values from before that edge. Each pass start
-reloads the pending set, so a core reset loses no parameters.
+parameters loads from the pending set, with the values from before that edge.
+Each pass start reloads the pending set, so a core reset loses no parameters.
 
-An APPLY write accepted at edge E and a pass start at the same edge meet. The
-pass then takes the previous pending set, and APPLY keeps reading 1 until the
-next pass start takes the new set. A pass that starts at the next ``clk`` edge
-or later takes the new set. Staging writes after APPLY change only the
+The flag is set at the first ``clk`` edge after the edge E that accepts the
+APPLY write. A pass start clears it when it takes the set of that write,
+which is the case for a pass start at E + 1 or later. At E + 1 the set and
+the clear meet, and the clear wins, because that pass start already takes
+the new set. A pass start at E, or earlier, takes the previous pending set
+and leaves the flag set, so APPLY keeps reading 1 until the next pass start
+takes the new set. APPLY thus reads 1 from the write's response until a pass
+start has taken the latest set. Staging writes after APPLY change only the
 staging registers and do not reach the pass that APPLY applies to.
 
 A second APPLY write before a pass start has taken the first replaces the
-pending set, and the next pass start takes the new values. It also toggles
-``apply_toggle`` back, so APPLY reads 0 although a set is pending. Software
-must therefore write APPLY only while it reads 0.
+pending set. APPLY keeps reading 1, and the next pass start takes the values
+of the second write, so the set of the first write reaches no pass.
 
-A core reset clears ``taken_toggle`` and leaves ``apply_toggle``. After an odd
-number of APPLY writes since the last AXI4-Lite reset, APPLY therefore reads 1
-after a core reset until the next pass start, although that pass takes the
-set already in use.
+An AXI4-Lite reset clears the flag, and the pending set returns to its reset
+values, which the next pass start takes while APPLY reads 0. A core reset
+leaves the flag and the pending set unchanged, and no pass start takes a set
+while ``rst_q`` is asserted. After a core reset APPLY therefore reads 1 only
+while a set is pending, and the first pass after the reset takes that set.
 
 7.2 Parameters travelling with the pass
 ---------------------------------------
@@ -409,18 +412,18 @@ while a reset is low.
 
 A core reset alone clears the FIFOs, the pipeline, the pass state of the
 accumulators, the result queue and its credits, the reduction unit and the
-result stream, the counters, the core parameter copies and ``taken_toggle``.
-``stall_q`` resets to 1. The staging and pending registers keep their values,
-so the next pass after the reset uses the last applied set. AXI4-Lite accesses
-during a core reset complete normally. The counters and STATUS read 0 while
-``rst_q`` is asserted, and STATUS reads 0x0000_0004 after the reset until
-traffic starts, because ``stall_q`` is 1. The map memories are not reset and
-keep their contents.
+result stream, the counters and the core parameter copies. ``stall_q`` resets
+to 1. The staging and pending registers and the APPLY pending flag keep their
+values, so the next pass after the reset uses the last applied set. AXI4-Lite
+accesses during a core reset complete normally. The counters and STATUS read 0
+while ``rst_q`` is asserted, and STATUS reads 0x0000_0004 after the reset
+until traffic starts, because ``stall_q`` is 1. The map memories are not reset
+and keep their contents.
 
-An AXI4-Lite reset alone clears the staging registers, the pending set,
-``apply_toggle`` and the handshake state of the slave. The core runs on, and
-passes that start after the reset take the reset values from the pending set.
-APPLY may read 1 until the next pass start, because ``taken_toggle`` may be 1.
+An AXI4-Lite reset alone clears the staging registers, the pending set, the
+APPLY pending flag and the handshake state of the slave. The core runs on,
+and passes that start after the reset take the reset values from the pending
+set. APPLY reads 0 after the reset.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid registers of each port take the reset port itself into their next
@@ -506,6 +509,13 @@ Die area                                                                     63,
 Utilization                       (cells + macros) / (W x H)                 63.61 %
 Centre channel                    H - 2 x 84.0                               32.880 um
 ================================  =========================================  ==============
+
+The outline is fixed from RTL freeze on, so the floorplan script takes the
+die above as given rather than deriving it again, and the floorplan check
+fails when the die or the core differ from it. A later RTL change moves only
+the utilization. The netlist with the APPLY pending flag (section 7.1) has
+10,444.5 um2 of cells with scan flops, which fills 63.62 % of the frozen core
+(runs/04_closure.rst).
 
 The centre channel must hold at least 14 um of rows between the halos of
 2.16 um on either side, which needs 18.3 um. At R = 4 the measured cell area
@@ -789,8 +799,10 @@ Run                   Content
                       ``FIGURE throughput_pct`` and gives the activity for power
 ``test=stall``        the stall forced on at random for at least 30% of cycles, stalls
                       right after reads, prints ``FIGURE stall_pct``
-``test=apply``        APPLY during idle with staging writes after it, APPLY accepted 1
-                      to 4 edges after a pass's first detection enters the FIFO, byte
+``test=apply``        APPLY during idle with staging writes after it, two APPLY writes
+                      before a pass start with APPLY polled across it, APPLY accepted 1
+                      to 4 edges after a pass's first detection enters the FIFO, so
+                      one edge before, at and one edge after the pass start, byte
                       enables of the APPLY write
 ``test=params``       a new parameter set before every pass, with back-to-back and
                       one-detection passes
@@ -805,9 +817,12 @@ Run                   Content
 ``test=random``       random mixed traffic with back-pressure
 ``test=reset_core``   core resets alone in mid-traffic at minimum length, starting and
                       ending at both ``clk`` phases against ``axil_clk``, around APPLY,
-                      with a pass end in the issue register, and an access in the first
-                      cycle after the reset
-``test=reset_axil``   AXI4-Lite resets alone in mid-traffic and around APPLY
+                      with an APPLY set pending, after a taken APPLY with an odd and an
+                      even number of APPLY writes, acting first at a pass start with a
+                      set pending, with a pass end in the issue register, and an access
+                      in the first cycle after the reset
+``test=reset_axil``   AXI4-Lite resets alone in mid-traffic and around APPLY, with APPLY
+                      taken before the reset and after it
 ``test=reset_both``   both resets at minimum length on schedules that assert and release
                       them in either order
 ====================  ====================================================================
@@ -830,8 +845,10 @@ Check                             Content
                                   on the memory contract
 ``tests/latency``                 latency from the FIFO entry to the accumulator update in
                                   each lane, 10 cycles in all five
-``tests/xstate``                  a short four-state simulation in which no control output is
-                                  unknown after both resets
+``tests/xstate``                  a short four-state simulation from an unknown state in which
+                                  no control output is unknown after both resets, with the RTL
+                                  assertions on from the first edge that samples the core
+                                  reset, and which fails on any message of the simulator
 ``tests/scan/run.sh``             a pattern shifted through each of the 16 chains of the
                                   final netlist
 ``scripts/check_floorplan.tcl``   outline, utilization, keep-outs, pin sides, macro

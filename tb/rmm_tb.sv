@@ -163,6 +163,8 @@ module rmm_tb;
   stream_item_t   det_current;
   bit             det_presenting;
   bit             det_abort;
+  bit             det_pass_open;
+  longint         pass_entry_edge;
   int             det_idle_pct;
   int             det_idle_burst;
   int             det_idle_left;
@@ -227,9 +229,9 @@ module rmm_tb;
   // register model
   param_set_t     staging;
   param_set_t     pending;
-  bit             apply_toggle;
-  bit             taken_toggle;
+  bit             apply_pending;
   longint         apply_edge;
+  int             apply_writes;
 
   // reset history
   logic           core_seen1;
@@ -448,6 +450,10 @@ module rmm_tb;
       det_transfers++;
       det_count++;
       det_last_edge = cycle + 1;
+      if (!det_pass_open) begin
+        pass_entry_edge = cycle + 1;
+      end
+      det_pass_open = !det_current.last;
       if (measure_on) begin
         if (measure_count == 0) begin
           measure_first_edge = cycle + 1;
@@ -602,9 +608,10 @@ module rmm_tb;
       staging = staging_update(staging, word, axil_current.data, axil_current.strobe);
     end
     else if (word == ADDRESS_APPLY && axil_current.strobe[0] && axil_current.data[0]) begin
-      pending      = staging;
-      apply_toggle = ~apply_toggle;
-      apply_edge   = cycle + 1;
+      pending       = staging;
+      apply_pending = 1'b1;
+      apply_edge    = cycle + 1;
+      apply_writes++;
     end
   endfunction
 
@@ -743,9 +750,10 @@ module rmm_tb;
 
     // reset of the slave
     if (axil_rst_n === 1'b0) begin
-      staging      = param_reset_value();
-      pending      = param_reset_value();
-      apply_toggle = 1'b0;
+      staging       = param_reset_value();
+      pending       = param_reset_value();
+      apply_pending = 1'b0;
+      apply_writes  = 0;
       if (axil_busy && axil_accepted) begin
         axil_complete(32'h0, 1'b1);
       end
@@ -781,7 +789,8 @@ module rmm_tb;
       map_count       = 0;
       inlier_total    = 0;
       res_held        = 1'b0;
-      taken_toggle    = 1'b0;
+      det_pass_open   = 1'b0;
+      // APPLY flag and pending set kept
     end
   endfunction
 
@@ -888,8 +897,22 @@ module rmm_tb;
     endtask
 
     static task automatic expect_apply_read(string what);
-      expect_read(ADDRESS_APPLY, {31'h0, apply_toggle != taken_toggle}, what);
+      expect_read(ADDRESS_APPLY, {31'h0, apply_pending}, what);
     endtask
+
+    // A pass start at a clk edge takes the pending set. A start at or before the edge
+    // that loaded the set took the earlier one, so APPLY stays 1.
+    static function automatic void take_pending(longint start_edge);
+      if (start_edge > apply_edge) begin
+        apply_pending = 1'b0;
+      end
+    endfunction
+
+    // A pass planned now issues its first detection at least three edges later, after
+    // every APPLY write already accepted.
+    static function automatic void take_at_next_pass();
+      take_pending(cycle + 3);
+    endfunction
 
     // ==========================================================================
     // Stimulus generation
@@ -1033,7 +1056,7 @@ module rmm_tb;
     static function automatic void send_pass(param_set_t set);
       push_expected(expect_build(set));
       send_build();
-      taken_toggle = apply_toggle;
+      take_at_next_pass();
     endfunction
 
     static function automatic void send_tile(int patches[$], logic [127:0] contents[$], longint gate = 0,
@@ -1180,7 +1203,6 @@ module rmm_tb;
 
     static task automatic core_reset_release();
       rst_n = 1'b1;
-      taken_toggle = 1'b0;
       release_deferred();
     endtask
 
@@ -1213,7 +1235,7 @@ module rmm_tb;
     static function automatic void release_deferred();
       while (deferred_q.size() > 0) begin
         push_expected(deferred_q.pop_front());
-        taken_toggle = apply_toggle;
+        take_at_next_pass();
       end
     endfunction
 
@@ -1326,7 +1348,7 @@ module rmm_tb;
     endtask
 
     // ==========================================================================
-    // Test: register map and APPLY (DR-11, APPLY against a pass start)
+    // Test: register map and APPLY (DR-11, RF-1, APPLY against a pass start)
     // ==========================================================================
 
     static task automatic check_register_map();
@@ -1378,9 +1400,21 @@ module rmm_tb;
       expect_apply_read("APPLY after writes without bit 0");
     endtask
 
+    // Scores of the built detections under one set, without planning a pass
+    static function automatic scores_t build_scores(param_set_t set);
+      scores_t scores;
+      scores = '0;
+      foreach (build_q[i]) begin
+        scores = accumulate(scores, build_q[i], set);
+      end
+      return scores;
+    endfunction
+
     static task automatic test_apply();
       param_set_t     set_a;
       param_set_t     set_b;
+      param_set_t     set_c;
+      param_set_t     set_d;
       param_set_t     sets [2];
       expected_pass_t old_pass;
       expected_pass_t new_pass;
@@ -1392,6 +1426,10 @@ module rmm_tb;
       longint         offset;
       int             length;
       int             seen [int];
+      int             reads_after;
+      int             reads;
+      longint         sample;
+      logic [31:0]    expected;
 
       check_register_map();
       load_map(60);
@@ -1419,9 +1457,53 @@ module rmm_tb;
       expect_read(ADDRESS_APPLY, 32'h0, "APPLY after a one-detection pass");
       check_counters("apply idle");
 
+      // Two APPLY writes before a pass start. APPLY reads 1 until the pass takes the second
+      // set, and after idle the pass's first detection issues two edges after its transfer.
+      set_c = mutate_params(set_b);
+      set_d = mutate_params(set_c);
+      write_staging(set_c);
+      apply_set();
+      write_staging(set_d);
+      apply_set();
+      for (int i = 0; i < 3; i++) begin
+        expect_read(ADDRESS_APPLY, 32'h1, "APPLY after two writes before a pass start");
+        step(10);
+      end
+      build_random(set_d, 30);
+      if (build_scores(set_c) == build_scores(set_d)) begin
+        fail("bench: the first and second APPLY sets score the same");
+      end
+      entry = pass_entry_edge;
+      send_pass(set_d);
+      reads_after = 0;
+      reads       = 0;
+      while (reads_after < 2) begin
+        id = axil_post(1'b0, ADDRESS_APPLY, 32'h0, 4'h0);
+        axil_wait(id);
+        reads++;
+
+        // read data load at the handshake edge from the flag before it
+        sample   = axil_edge_by_id[id];
+        expected = 32'h1;
+        if (pass_entry_edge != entry && sample > pass_entry_edge + 2) begin
+          expected = 32'h0;
+          reads_after++;
+        end
+        if (axil_data_by_id[id] !== expected) begin
+          fail($sformatf("APPLY read at edge %0d, pass entry at edge %0d: expected %0d, seen %0d", sample,
+                         pass_entry_edge, expected, axil_data_by_id[id]));
+        end
+        if (reads > 40) begin
+          fail("bench: the pass after two APPLY writes never started");
+          break;
+        end
+      end
+      wait_idle();
+      expect_apply_read("APPLY after the pass took the second set");
+
       // APPLY against a pass start at steady occupancy. The second pass's first detection enters
       // the FIFO at edge e and issues at edge e + 2, so an APPLY accepted at e + 2 misses it.
-      sets[0] = set_b;
+      sets[0] = set_d;
       sets[1] = realistic_params();
       current = 0;
       res_ready_pct = 100;
@@ -1454,16 +1536,19 @@ module rmm_tb;
         axil_wait(id);
         offset = axil_edge_by_id[id] - entry;
         seen[int'(offset)] = 1;
-        if (offset <= 1) begin
+
+        // The pass takes the new set at entry + 2 only if that follows the APPLY's edge.
+        if (entry + 2 > apply_edge) begin
           push_expected(new_pass);
-          taken_toggle = apply_toggle;
-          current      = 1 - current;
+          current = 1 - current;
         end
         else begin
           push_expected(old_pass);
         end
+        take_pending(entry + 2);
+        expect_apply_read($sformatf("APPLY after its response, APPLY at entry + %0d", offset));
         step(8);
-        expect_apply_read($sformatf("APPLY after a pass start with APPLY at entry %0d", offset));
+        expect_apply_read($sformatf("APPLY after a pass start with APPLY at entry + %0d", offset));
         wait_idle();
         if (offset > 1) begin
           build_random(sets[1 - current], 5);
@@ -1476,8 +1561,11 @@ module rmm_tb;
       foreach (seen[o]) begin
         note($sformatf("APPLY accepted at pass entry %0d edges", o));
       end
-      if (!seen.exists(2)) begin
-        fail("no trial met the APPLY write with the pass start");
+      // issue one edge after the APPLY, at the same edge and one edge before it
+      for (int o = 1; o <= 3; o++) begin
+        if (!seen.exists(o)) begin
+          fail($sformatf("no trial accepted APPLY at pass entry + %0d", o));
+        end
       end
       check_counters("apply");
     endtask
@@ -2286,7 +2374,7 @@ module rmm_tb;
       end
       push_expected(expected);
       send_build();
-      taken_toggle = apply_toggle;
+      take_at_next_pass();
       finish_reset_trial("core reset behind a pass end");
     endtask
 
@@ -2295,6 +2383,7 @@ module rmm_tb;
       param_set_t  next;
       logic [31:0] data;
       int          id;
+      longint      target;
       load_map(55);
       set = realistic_params();
       set_params(set);
@@ -2316,23 +2405,80 @@ module rmm_tb;
         end
       end
 
-      // reset of an idle core: counters, status, APPLY and staging after it
+      // Reset of an idle core with an applied set pending: counters, status, APPLY and
+      // staging after it, and the first pass after the reset takes the pending set.
       det_idle_pct  = 0;
       res_ready_pct = 100;
-      next = realistic_params();
+      next = mutate_params(pending);
       write_staging(next);
       apply_set();
       core_reset(2, 0);
       step(4);
       check_reset_counters("after a core reset");
       expect_read(ADDRESS_STATUS, STATUS_IDLE, "STATUS after a core reset");
-      expect_apply_read("APPLY after a core reset");
+      expect_read(ADDRESS_APPLY, 32'h1, "APPLY pending across a core reset");
       axil_read(ADDRESS_TX_LANE0, data);
       build_random(pending, 30);
+      if (build_scores(pending) == build_scores(set)) begin
+        fail("bench: the pending and the earlier set score the same");
+      end
       send_pass(pending);
       wait_idle();
       expect_read(ADDRESS_APPLY, 32'h0, "APPLY after the first pass after a core reset");
       check_counters("core reset idle");
+
+      // One APPLY taken by a pass, then a core reset alone, with an odd and then an even
+      // number of APPLY writes since the AXI4-Lite reset. APPLY reads 0 after the reset.
+      for (int parity = 1; parity >= 0; parity--) begin
+        if ((apply_writes + 1) % 2 != parity) begin
+          set_params(mutate_params(pending));
+        end
+        next = mutate_params(pending);
+        set_params(next);
+        build_random(next, 20);
+        send_pass(next);
+        wait_idle();
+        expect_read(ADDRESS_APPLY, 32'h0, "APPLY after the pass took the set");
+        if (apply_writes % 2 != parity) begin
+          fail($sformatf("bench: %0d APPLY writes, parity %0d intended", apply_writes, parity));
+        end
+        core_reset(2, parity);
+        step(4);
+        expect_read(ADDRESS_APPLY, 32'h0,
+                    $sformatf("APPLY after a core reset, %0d APPLY writes since the AXI4-Lite reset", apply_writes));
+        build_random(pending, 20);
+        send_pass(pending);
+        wait_idle();
+        expect_read(ADDRESS_APPLY, 32'h0, "APPLY after the first pass after the core reset");
+        check_counters($sformatf("core reset after a taken APPLY, parity %0d", parity));
+      end
+
+      // A core reset that first acts at the issue of a pass's first detection, with a set
+      // pending. That pass start takes no set, so APPLY stays 1 and the next pass takes it.
+      // The cut pass is lost, and the reset clears its expectation.
+      next = mutate_params(pending);
+      set = pending;
+      write_staging(next);
+      apply_set();
+      build_random(next, 1);
+      push_expected(expect_build(next));
+      send_build();
+      target = det_transfers + 1;
+      while (det_transfers < target) begin
+        step();
+      end
+      step();
+      core_reset(2, -1);
+      step(4);
+      expect_read(ADDRESS_APPLY, 32'h1, "APPLY after a core reset at a pass start");
+      build_random(pending, 30);
+      if (build_scores(pending) == build_scores(set)) begin
+        fail("bench: the pending and the earlier set score the same");
+      end
+      send_pass(pending);
+      wait_idle();
+      expect_read(ADDRESS_APPLY, 32'h0, "APPLY after the pass that took the set");
+      check_counters("core reset at a pass start");
       reset_behind_pass_end();
 
       // long reset with AXI4-Lite accesses during it
@@ -2343,6 +2489,10 @@ module rmm_tb;
       step(6);
       expect_read(ADDRESS_DETECTIONS, 32'h0, "DETECTIONS during a core reset");
       expect_read(ADDRESS_PASSES, 32'h0, "PASSES during a core reset");
+      expect_read(ADDRESS_INLIERS, 32'h0, "INLIERS during a core reset");
+      expect_read(ADDRESS_MAP_WORDS, 32'h0, "MAP_WORDS during a core reset");
+      expect_read(ADDRESS_STALL_CYCLES, 32'h0, "STALL_CYCLES during a core reset");
+      expect_read(ADDRESS_BUSY_CYCLES, 32'h0, "BUSY_CYCLES during a core reset");
       axil_read(ADDRESS_STATUS, data);
       if (data[1:0] !== 2'b00 || data[4:3] !== 2'b00) begin
         fail($sformatf("STATUS during a core reset: %08h", data));
@@ -2390,6 +2540,8 @@ module rmm_tb;
       logic [31:0] data;
       int          id;
       int          second;
+      int          cleared;
+      int          kept;
       longint      started;
       load_map(55);
 
@@ -2436,7 +2588,10 @@ module rmm_tb;
         check_counters($sformatf("axil reset trial %0d", trial));
       end
 
-      // around an APPLY write
+      // Around an APPLY write. An APPLY taken before the reset is cleared by it, and one
+      // taken after it stays pending until the next pass.
+      cleared = 0;
+      kept    = 0;
       for (int offset = 0; offset < 6; offset++) begin
         set = realistic_params();
         write_staging(set);
@@ -2445,11 +2600,22 @@ module rmm_tb;
         axil_reset(2);
         axil_wait(id);
         step(2);
+        note($sformatf("APPLY around an axil reset accepted at edge %0d, pending %0d", axil_edge_by_id[id],
+                       apply_pending));
+        if (apply_pending) begin
+          kept++;
+        end
+        else begin
+          cleared++;
+        end
         expect_apply_read("APPLY after an axil reset around an APPLY");
         build_random(pending, 25);
         send_pass(pending);
         wait_idle();
         expect_apply_read("APPLY after the pass");
+      end
+      if (cleared == 0 || kept == 0) begin
+        fail($sformatf("bench: APPLY cleared by the axil reset %0d times, taken after it %0d times", cleared, kept));
       end
       check_counters("axil reset");
     endtask
@@ -2529,6 +2695,8 @@ module rmm_tb;
     watchdog_cycles   = 150000;
     det_presenting    = 1'b0;
     det_abort         = 1'b0;
+    det_pass_open     = 1'b0;
+    pass_entry_edge   = 0;
     det_idle_pct      = 0;
     det_idle_burst    = 1;
     det_idle_left     = 0;
@@ -2574,9 +2742,9 @@ module rmm_tb;
     axil_accept_latency = 1;
     staging           = param_reset_value();
     pending           = param_reset_value();
-    apply_toggle      = 1'b0;
-    taken_toggle      = 1'b0;
+    apply_pending     = 1'b0;
     apply_edge        = 0;
+    apply_writes      = 0;
     core_seen1        = 1'b0;
     core_seen2        = 1'b0;
     axil_seen1        = 1'b0;

@@ -69,6 +69,25 @@ module rmm_xstate_tb;
   bit     armed;
   int     unknown;
   longint cycle;
+  int     det_taken;
+  int     map_taken;
+  int     reads_done;
+  int     passes_done;
+
+  // transfers of the traffic after reset
+  always @(posedge clk) begin
+    if (armed) begin
+      det_taken   += int'(s_det_tvalid && s_det_tready === 1'b1);
+      map_taken   += int'(s_map_tvalid && s_map_tready === 1'b1);
+      passes_done += int'(m_res_tready && m_res_tvalid === 1'b1 && m_res_tlast === 1'b1);
+    end
+  end
+
+  always @(posedge axil_clk) begin
+    if (armed) begin
+      reads_done += int'(s_axil_rready && s_axil_rvalid === 1'b1);
+    end
+  end
 
   always @(negedge clk) begin
     cycle++;
@@ -95,9 +114,16 @@ module rmm_xstate_tb;
   // ==========================================================================
 
   initial begin
+    // The design's assertions look at registers that hold X until the core
+    // reset acts, so they stay off until the first edge that samples it.
+    $assertoff(0, dut);
     unknown        = 0;
     armed          = 1'b0;
     cycle          = 0;
+    det_taken      = 0;
+    map_taken      = 0;
+    reads_done     = 0;
+    passes_done    = 0;
     rst_n          = 1'b1;
     axil_rst_n     = 1'b1;
     s_det_tvalid   = 1'b0;
@@ -125,7 +151,9 @@ module rmm_xstate_tb;
     end
     rst_n      = 1'b0;
     axil_rst_n = 1'b0;
-    step(2);
+    step();
+    $asserton(0, dut);
+    step();
     rst_n = 1'b1;
     step(2);
     axil_rst_n = 1'b1;
@@ -149,7 +177,13 @@ module rmm_xstate_tb;
     s_det_tvalid   = 1'b0;
     step(120);
 
-    if (unknown == 0) begin
+    // the traffic must have gone through, or the check saw nothing
+    if (det_taken != 1 || map_taken != 1 || reads_done == 0 || passes_done != 1) begin
+      $display("XSTATE FAIL traffic incomplete: %0d detections, %0d map words, %0d reads, %0d passes",
+               det_taken, map_taken, reads_done, passes_done);
+      $error("traffic after reset incomplete");
+    end
+    else if (unknown == 0) begin
       $display("XSTATE PASS no control output unknown in %0d cycles after both resets", cycle);
     end
     else begin
