@@ -56,10 +56,14 @@ route-check:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off rebuilds every stage from a clean build folder.
+# The whole sign-off rebuilds every stage from a clean build folder, and
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with its figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(LAYOUT_DIR)
 	$(MAKE) synth
-	$(MAKE) final gds views layout-check density clock-report-final route-check
+	$(MAKE) final gds handoff layout-check density clock-report-final route-check layout-picture
+	$(MAKE) equiv-final
 	$(MAKE) own-tests
-	signoff run signoff/rmm.toml
+	signoff run signoff/rmm.toml $(SIGNOFF_FLAGS)
