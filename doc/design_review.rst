@@ -4,8 +4,9 @@ Radar map-matching engine: design review
 
 The architecture was reviewed against the requirements before design work,
 by working concrete cases through it. A second review of the fix for DR-1
-added DR-12, and DR-13 is a fault of the first draft of that fix. RF-1 is a
-fault of the APPLY status found in the RTL after its freeze. The
+added DR-12, and DR-13 is a fault of the first draft of that fix. RF-1 to RF-5
+were found after RTL freeze, RF-1 in the APPLY status of the RTL and the
+others in the checks and records that come with the layout. The
 table below gives each fault with its failing case, its severity, the fix and
 the test or run that covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -164,3 +165,37 @@ is named by its plusarg.
        ``test=reset_core``, with a pending set across a core reset, a core
        reset that first acts at a pass start, and a taken APPLY after an odd
        and an even number of writes, and ``test=reset_axil``
+   * - RF-2
+     - The four-state simulation printed 32 assertion failures on the four
+       ``clk`` edges that its testbench runs from an unknown state before
+       the resets, and the check passed on its last line alone.
+     - minor
+     - The testbench enables the design's assertions at the first edge that
+       samples ``rst_n`` low. The check fails on any line that is not the
+       testbench's own, on an empty log, a non-zero exit or traffic that did
+       not go through.
+     - ``tests/xstate``, seen failing with the assertions on from time 0, a
+       wrong module name, no detection and no core reset
+   * - RF-3
+     - The committed layout picture was covered by routing and showed neither
+       the macros nor where the units sit.
+     - minor
+     - ``make layout-picture`` draws the macros, the cells by unit, the pins
+       by side and the M8 and M9 straps, without the signal routing.
+     - runs/layout.png from the run of runs/04_closure.rst
+   * - RF-4
+     - runs/ held no line of the sign-off or timing reports.
+     - minor
+     - ``make excerpts`` takes the worst setup and hold paths, the stall and
+       broadcast paths, the IR drop per rail, the clock report and the DRC
+       summary from a whole sign-off run, and fails when a section is
+       missing.
+     - runs/excerpts/ from the run of runs/04_closure.rst
+   * - RF-5
+     - The README's table left out the die against the frozen outline, the
+       IR drop per rail, the shift-mode slack, the scan chains, the latency
+       of every lane and the stall and broadcast slack.
+     - minor
+     - Each target of the requirements has a row with its measured figure
+       and the run and commit that made it.
+     - README, section 1

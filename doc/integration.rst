@@ -10,15 +10,25 @@ These notes give what the SoC must provide.
 
 The block outline is listed below (Specification, section 10).
 
-================  ==========================
+================  ==============================================================
 Quantity          Value
-================  ==========================
-Die               308.016 x 205.200 um
+================  ==============================================================
+Die               308.016 x 205.200 um, fixed since RTL freeze
 Die area          63,205 um2
 Core              301.536 x 200.880 um
-Supply pins       VDD and VSS on M9
-Signal pins       M4 on the west and east edges, M5 on the south edge
-================  ==========================
+Supply pins       VDD and VSS, 14 shapes each on the M9 straps
+West edge         ``s_det_*`` (131 pins) and ``s_map_*`` (141 pins) on M4
+East edge         ``m_res_*`` (67 pins) on M4
+South edge        ``clk`` and ``axil_clk`` at the southwest corner, then
+                  ``s_axil_*``, ``rst_n`` and ``axil_rst_n``, then ``scan_*``,
+                  all on M5
+North edge        no pins
+================  ==============================================================
+
+The LEF abstract gives the exact pin places. M1 to M7 are obstructed over
+the whole block except a gap around each signal pin, M8 only under the
+block's straps, and M9 carries the supply pins, so no SoC signal can cross the
+block.
 
 1 Clocks
 ========
@@ -40,16 +50,22 @@ uncertainty of 21 ps for setup and 8 ps for hold is the only allowance for an
 offset between them. Both clocks enter where the radar clock spine of the SoC
 ends. Inside the block, the insertion delay is at most 380 ps and the skew at
 most 60 ps across all sinks of both clocks, which matches the balancing with
-the neighbouring DSP cluster. The table below gives the figures measured on
-the extracted layout of runs/02_first_route.rst, over all 15,132 sinks.
+the neighbouring DSP cluster. The table below gives the figures measured by
+scripts/clock_report.tcl on the sign-off parasitics of release 1.0
+(runs/04_closure.rst), over all 15,133 sinks with the 20 SRAM clock pins. The
+balance target is the mean ``clk`` insertion delay of the block's registers,
+to which the DSP cluster must balance its own tree.
 
-======  ==============  =========
-Corner  Insertion (ps)  Skew (ps)
-======  ==============  =========
-SS      328.6           34.6
-TT      244.9           25.1
-FF      197.8           20.5
-======  ==============  =========
+======  ==============  =========  =====================
+Corner  Insertion (ps)  Skew (ps)  Balance target (ps)
+======  ==============  =========  =====================
+SS      322.3           37.9       298.8
+TT      242.9           26.9       226.1
+FF      197.1           21.9       185.1
+======  ==============  =========  =====================
+
+The mean ``axil_clk`` insertion delay is 317.1 ps at SS, 18 ps behind that
+of ``clk``. Paths between the two clocks are timed with these arrivals.
 
 In scan shift both clock ports are driven at 100 MHz in phase, with
 ``scan_en`` at 1.
@@ -113,13 +129,13 @@ replacement memory must be timed again with its own views.
 
 The block has full scan in 16 chains, stitched by location after global
 placement. The RTL ties ``scan_out`` low, so only the final netlist holds the
-chains. The chains of the layout of runs/02_first_route.rst are listed below.
+chains. The chains of release 1.0 (runs/04_closure.rst) are listed below.
 
 ==========  ============  ==========  ===============================
 Chains      Clock         Length      Content
 ==========  ============  ==========  ===============================
-0 to 11     ``clk``       955         core flip-flops
-12 to 14    ``clk``       954         core flip-flops
+0 to 12     ``clk``       955         core flip-flops
+13 and 14   ``clk``       954         core flip-flops
 15          ``axil_clk``  790         register slave flip-flops
 ==========  ============  ==========  ===============================
 
@@ -128,17 +144,39 @@ flip-flop, and the tester must take the chain length into account. A chain's
 length can change with each layout, and the netlist that is handed off is the
 one to read it from. ``scan_en`` is the test enable of
 each clock gate and forces the SRAM enables low. Shift runs at 100 MHz with a
-4 ns external budget on all ports. Capture uses the functional clocks.
+4 ns external budget on all ports. Capture uses the functional clocks. In
+release 1.0 the ``shift`` mode has 5,398 ps of setup slack at SS and 22.9 ps
+and 8.5 ps of hold at SS and FF, and tests/scan shifts a pattern through each
+of the 16 chains of the final netlist.
 
 5 Power
 =======
 
-The block is fed over its M9 pins. M8 and M9 carry a power mesh and signals
-route on M2 to M7, which leaves no layer free for SoC signals over the block. The
-static IR drop inside the block is limited to 3% of the supply on each rail,
-with 2.5 mW per SRAM as an estimate, 50 mW for the 20 macros. In the SoC the drop of the SoC grid adds
-to the block's, so the SoC's share of the drop budget must allow for the
-block's 3%.
+The block is fed over its M9 pins, VDD and VSS with 14 strap shapes each.
+M8 and M9 carry a power mesh and signals route on M2 to M7, which leaves no
+layer free for SoC signals over the block. The static IR drop inside the
+block is limited to 3% of the supply on each rail.
+
+The table below gives the power and drop of release 1.0 on the testbench's
+workload at TT, from the sign-off run of runs/04_closure.rst. The figures
+are estimates. The 20 SRAMs count what the Liberty of the kit's abstract
+model states plus the requirements' 2.5 mW each at one read per cycle, and
+the drop takes the M9 pins as ideal sources.
+
+==================================  ===============
+Figure                              Value
+==================================  ===============
+Total power                         178.4 mW
+SRAM macros                         130.9 mW
+Clock network                       13.9 mW
+Leakage                             2.7 mW
+Static drop on VDD                  1.09 % (7.6 mV)
+Static drop on VSS                  1.26 % (8.8 mV)
+==================================  ===============
+
+In the SoC the drop of the SoC grid adds to the block's, so the SoC's share
+of the drop budget must allow for the block's 1.3%, and for at most 3% if a
+later layout uses the whole limit.
 
 6 Port timing
 =============
@@ -165,19 +203,51 @@ outputs are left unconnected at the block.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout. They were first
-built from the routed layout of runs/02_first_route.rst, which is not signed
-off.
+``make handoff`` builds the views below from the final database of a clean
+checkout into ``build/rmm/views`` and reads them back. The abstract and the
+models are read by the router and by the timer, and the final netlist is
+linked against the kit's LEFs and read with both SPEFs. A missing or empty
+file, or an error in any read, fails the target. The views of release 1.0 are
+those of run 04 at commit bb71d7b. None of them is kept in the repository.
 
-====================  ==========================================================
-View                  Content
-====================  ==========================================================
-GDS                   final layout of ``rmm``
-LEF                   abstract with pins, obstructions and the M9 supply pins
-Liberty               timing model of the block at the slow and fast corners
-Netlist               final netlist with scan chains
-SPEF                  extracted parasitics of the final layout
-SDC                   constraints of the ``func`` and ``shift`` modes
-Timing reports        setup and hold at SS and FF
-Vt mix report         share of SLVT cells, limited to 35%
-====================  ==========================================================
+==========================  ==========================  ==========================================
+View                        File                        Content
+==========================  ==========================  ==========================================
+GDS                         ``rmm.gds``                 final layout merged with the kit's cells
+LEF abstract                ``rmm.lef``                 pins on their edges, obstructions on M1 to
+                                                        M8, supply pins on the M9 straps
+Liberty, SS and FF          ``rmm_slow.lib``,           port timing from the extracted layout,
+                            ``rmm_fast.lib``            each corner written in its own session
+Netlist                     ``rmm.v``                   final netlist with the scan chains
+Netlist with supplies       ``rmm_power.v``             the same with VDD and VSS on every cell
+SPEF, SS and FF             ``rmm_slow.spef``,          extracted parasitics of the final layout
+                            ``rmm_fast.spef``
+SDC                         ``rmm_func.sdc``,           constraints of the two modes
+                            ``rmm_shift.sdc``
+Timing reports              ``timing_MODE_CORNER.rpt``  summaries, worst paths by group and port
+                                                        timing by interface, SS and FF
+Vt mix report               ``rmm_vt_mix.rpt``          cells and area by threshold voltage,
+                                                        fails above 35 % SLVT
+Clock reports               ``build/rmm/reports/``      insertion, skew, slew and balance target
+                            ``clock_tree_6_final_*``    at SS, TT and FF
+==========================  ==========================  ==========================================
+
+The Liberty models are written from the constraints without their driving
+cells, since a driving cell would count into every arc of the model. Their
+timing, and all paths through the SRAMs, rest on the kit's typical-only SRAM
+view derated by 10%, and are estimates for that reason. The timing reports of
+the views come from the flow's own extraction. The sign-off's figures of
+section 1 and of the README differ from them by a few picoseconds (FF hold
+8.5 ps in the sign-off against 10.1 ps in the flow).
+
+8 Programming
+=============
+
+Software writes VX, VY, THRESHOLD, BONUS and the four pose registers of each
+lane in any order and then writes APPLY. APPLY reads 1 from the write's
+response until the first detection of a pass takes that set, and reads 0
+after it. Staging writes after APPLY reach only the set of the next APPLY, so
+software may prepare the next set while a pass runs. A second APPLY before a
+pass start replaces the pending set, and APPLY stays 1 until a pass takes the
+second set. The Interface specification, sections 4.2 and 5, gives the
+outcome where an APPLY write and a pass start meet.

@@ -861,9 +861,7 @@ Check                             Content
 
 The block is flat, with no partitions, so there is no hierarchy to time flat.
 Sign-off runs on the level ``rmm`` in the modes ``func`` and ``shift``, with
-extracted parasitics at SS and FF. The layout of runs/02_first_route.rst is
-not signed off, and the equivalence of its routed netlist with the RTL was
-still to be proved when that run was recorded.
+extracted parasitics at SS and FF. The release of section 16 is signed off.
 
 15 RTL freeze
 =============
@@ -886,4 +884,36 @@ Utilization                       63.61 %
 ================================  ==========================
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, which is recorded with the change.
+test, which is recorded with the change. One change has been made since the
+freeze. Commit b8ef454 replaces the APPLY toggle comparison by the pending
+flag of section 7.1, because the toggles misread APPLY after two writes and
+after a core reset (design review item RF-1). It adds 16 cells and keeps the
+outline.
+
+16 Release 1.0
+==============
+
+Release 1.0 is the design of commit bb71d7b. Later commits change only
+documents and run records. A clean clone of bb71d7b, built by
+``make signoff SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS with 28 checks
+passed and 6 with nothing to judge, and every own check passed in the same
+run (runs/04_closure.rst). The figures of that run are listed below.
+
+==================================  ==========================
+Figure                              Release 1.0
+==================================  ==========================
+Setup slack, ``func``, SS           +24.5 ps
+Hold slack, ``func``, SS and FF     +22.9 ps, +8.5 ps
+Setup slack, ``shift``, SS          +5,398 ps
+Insertion delay, skew at SS         322.3 ps, 37.9 ps
+SLVT share of cells                 10.2 %
+Static IR drop, VDD and VSS         1.09 %, 1.26 %
+Power on the workload, TT           178.4 mW
+Synthesized cells                   58,666
+Placed cells                        72,639
+Die                                 308.016 x 205.200 um
+Utilization of the frozen core      63.62 %
+==================================  ==========================
+
+The power, the drop and every path through an SRAM rest on the kit's
+typical-only abstract SRAM model and are estimates.

@@ -18,6 +18,7 @@ Run   Commit    Stage reached       Lanes       WNS    TNS     Hold SS/FF  Overf
 01    d19f75f   placement           5           -1.4   -1.4    -4.6 / -    -         -    10,438 [1]
 02    626a23b   routed, views       5           +24.8  0       22.3 / 6.5  0         0    40,208 [2]
 03    a9a6610   whole sign-off      5           +32.9  0       21.4 / 4.2  0         0    11,870 [3]
+04    bb71d7b   whole sign-off      5           +24.5  0       22.9 / 8.5  0         0    12,052 [3]
 ====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
@@ -26,4 +27,11 @@ decap and taps.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
-(the first whole sign-off run).
+(the first whole sign-off run), 04_closure.rst (the sign-off of a clean
+checkout, SIGNOFF PASS). Run 04 was built from a clean clone of its commit
+with ``make signoff SIGNOFF_FLAGS=--record``, which also wrote signoff.csv.
+
+The files in excerpts/ are copied from run 04. Those of the sign-off come
+from ``make excerpts`` (scripts/signoff_excerpts.py), the timing and Vt mix
+reports from ``make views`` (flow/view_timing.tcl, scripts/vt_mix.py), and
+layout.png from ``make layout-picture`` (scripts/layout_picture.py).
