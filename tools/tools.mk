@@ -18,6 +18,10 @@ PNR     = laypnr -exit -no_splash -threads $(THREADS)
 SIM     = poppy sim
 EQUIV   = eqcheck
 
+# The functional ECO brings the layout database to its target netlist with
+# the layout tool's own command, kept in this hook.
+ECO_NETLIST_HOOK = tools/eco_netlist.tcl
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
