@@ -16,6 +16,7 @@ LANES ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 
 # The early check runs on the placed layout once the flow names it in
 # EARLY_INPUT, else on the synthesized netlist.
@@ -56,14 +57,21 @@ route-check:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off rebuilds every stage from a clean build folder, and
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with its figures.
+# The whole sign-off rebuilds every stage from a clean build folder, the
+# release and then its ECO, and SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv with their figures. Both configurations run, one after
+# the other, and either one failing fails the target.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(LAYOUT_DIR)
+	rm -rf $(LAYOUT_DIR) $(ECO_DIR)
 	$(MAKE) synth
 	$(MAKE) final gds handoff layout-check density clock-report-final route-check layout-picture
 	$(MAKE) equiv-final
 	$(MAKE) own-tests
-	signoff run signoff/rmm.toml $(SIGNOFF_FLAGS)
+	$(MAKE) eco-equiv
+	$(MAKE) eco-own-tests
+	status=0; \
+	signoff run signoff/rmm.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rmm_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

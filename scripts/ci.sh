@@ -43,6 +43,10 @@ step tools "" make tools-check
 step signoff_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
     signoff run signoff/rmm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# The ECO's bench runs on the patched copy of the RTL and bench.
+step eco_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
+    bash -c "make eco-sources && signoff run signoff/rmm_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function"
+
 # ----------------------------------------------------------------------------
 # Flow at full size through detailed routing
 # ----------------------------------------------------------------------------
@@ -53,6 +57,12 @@ step layout_check "" make layout-check density clock-report-final layout-check-f
 step early "^SIGNOFF PARTIAL" make early
 step equivalence "" make equiv-final
 step own_tests "^[0-9]+ passed, 0 failed" make own-tests
+
+# ----------------------------------------------------------------------------
+# ECO of release 1.1 on the released layout
+# ----------------------------------------------------------------------------
+step eco_layout "" make eco-views
+step eco_equivalence "" make eco-equiv
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -11,11 +11,13 @@ log="$build/run.log"
 mkdir -p "$build"
 rm -f "$log"
 
+# RTL_DIR names a patched copy of the RTL.
+rtl_dir="${RTL_DIR:-rtl}"
 sources=()
-for file in rtl/*_pkg.sv; do
+for file in "$rtl_dir"/*_pkg.sv; do
   [ -e "$file" ] && sources+=("$file")
 done
-for file in rtl/*.sv model/*.sv; do
+for file in "$rtl_dir"/*.sv model/*.sv; do
   case "$file" in
     *_pkg.sv) ;;
     *) sources+=("$file") ;;
