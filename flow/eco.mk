@@ -77,14 +77,14 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def &: $(ECO_START) $(ECO_TARGET) flow
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: eco-sources eco-synth eco eco-views eco-equiv eco-own-tests
+.PHONY: eco-sources eco-synth eco-apply eco-views eco-equiv eco-own-tests
 
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_NETLIST)
 
-eco: $(ECO_DIR)/6_final.odb
+eco-apply: $(ECO_DIR)/6_final.odb
 
-eco-views: eco
+eco-views: eco-apply
 	$(ECO_MAKE) gds handoff clock-report-final layout-picture
 
 eco-equiv: eco-views
