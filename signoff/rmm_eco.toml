@@ -38,3 +38,12 @@ max    = 1
 [[goal]]
 figure = "nets_rerouted"
 max    = 6
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The released write strobe in the patched RTL must fail the bench, whose
+# AXI4-Lite reset run takes an APPLY at the first edge of the reset.
+[[fault]]
+patch = "tests/cases/eco_released_write.patch"
+fails = "bench:run/test=reset_axil,seed=19"
