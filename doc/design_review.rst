@@ -6,7 +6,9 @@ The architecture was reviewed against the requirements before design work,
 by working concrete cases through it. A second review of the fix for DR-1
 added DR-12, and DR-13 is a fault of the first draft of that fix. RF-1 to RF-5
 were found after RTL freeze, RF-1 in the APPLY status of the RTL and the
-others in the checks and records that come with the layout. The
+others in the checks and records that come with the layout. RF-6 to RF-8
+were found after release 1.0, RF-6 in the AXI4-Lite reset of the RTL and the
+others in the README and the run records. The
 table below gives each fault with its failing case, its severity, the fix and
 the test or run that covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -199,3 +201,51 @@ is named by its plusarg.
      - Each target of the requirements has a row with its measured figure
        and the run and commit that made it.
      - README, section 1
+   * - RF-6
+     - An APPLY write whose handshake falls on the first ``axil_clk`` edge
+       that samples ``axil_rst_n`` low gets no response, yet loads the
+       pending set, which holds for one ``axil_clk`` cycle before the reset
+       values replace it. A pass that starts in the next two ``clk`` cycles
+       takes a set whose write software never saw complete, against the rule
+       that no port accepts a transfer while the logic behind it is in
+       reset. Staging writes at that edge take effect too.
+     - serious
+     - Release 1.1 qualifies the write handshake with the reset port itself,
+       so a write at that edge changes no staging register, pending set or
+       flag (Specification, section 8, and Interface specification,
+       sections 5 and 6). The change is one more input on the gate that
+       forms the handshake, made as an ECO on the layout of release 1.0,
+       whose RTL stays unchanged.
+     - ``test=reset_axil`` of the release 1.1 bench, with an APPLY write at
+       the first edge of the reset and a pass start one and two ``clk`` edges
+       later, and a write one ``axil_clk`` edge before the reset. It fails on
+       the release 1.0 RTL and passes on the patched RTL, and the sign-off of
+       ``rmm_eco`` plants the released write strobe as a fault that this run
+       catches (runs/05_eco.rst)
+   * - RF-7
+     - The README gave the clock slew limit as 60 ps at TT, as if the
+       specification set one. The constraints set no clock slew limit and
+       the requirements limit only insertion delay and skew. The 60 ps at TT
+       is the sign-off command's own bar for clock-pin slew at the typical
+       corner.
+     - minor
+     - The README gives the slew over every tree pin at SS, TT and FF
+       without a limit, and the sign-off command's clock check of clock-pin
+       slew against its 60 ps bar in a row of its own. The tree is built to
+       a 35 ps target at SS and stays under 60 ps at every corner. Shift
+       mode uses the same clock ports and tree, so its slews are the same.
+     - ``scripts/clock_report.tcl`` at SS, TT and FF on the sign-off's
+       parasitics of run 04 (52.1 ps, 43.1 ps, 40.1 ps), and the sign-off's
+       clock check of run 04 (22.8 ps at TT in both modes)
+   * - RF-8
+     - The record of run 04 gave 317 ps and 34.5 ps as the clock latency and
+       skew of runs 03 and 04, while the README gave 322.3 ps and 37.9 ps,
+       and neither named its source.
+     - minor
+     - Both tables name the source of each figure. The sign-off command's
+       clock check gives the mean arrival of the later clock (316.7 ps in run
+       03, 317.1 ps in run 04) and its own skew figure (34.5 ps in both).
+       The project's clock report gives the latest insertion delay and the
+       skew over every sink, which the specification's limits apply to.
+     - runs/04_closure.rst and README, section 1, checked against the
+       sign-off reports of runs 03 and 04 and the clock report of run 04

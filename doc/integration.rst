@@ -96,7 +96,9 @@ that is not reset with the core must drop a result pass that ends without its
 last beat. An AXI4-Lite reset alone returns the parameters to their reset
 values with APPLY at 0, and software must write them and APPLY again. An
 AXI4-Lite master should share ``axil_rst_n``, since accesses in progress at
-the reset end without a response.
+the reset end without a response. A write whose handshake falls on the first
+edge of the reset is ignored, while a write accepted earlier has taken effect
+even when the reset drops its response.
 
 3 Memory contract
 =================
@@ -158,21 +160,32 @@ layer free for SoC signals over the block. The static IR drop inside the
 block is limited to 3% of the supply on each rail.
 
 The table below gives the power and drop of release 1.0 on the testbench's
-workload at TT, from the sign-off run of runs/04_closure.rst. The figures
-are estimates. The 20 SRAMs count what the Liberty of the kit's abstract
-model states plus the requirements' 2.5 mW each at one read per cycle, and
-the drop takes the M9 pins as ideal sources.
+workload at TT, from the sign-off run of runs/04_closure.rst. Of the
+178.4 mW, the sign-off's power check gives 130.9 mW to the 20 SRAM macros
+and the remaining 47.5 mW to the logic and the clock. The SRAM share has two
+parts. The Liberty of the kit's abstract model gives 80.9 mW at the
+workload's activity, and the sign-off adds the requirements' 2.5 mW per macro
+at one read per cycle, 50.0 mW in all. The Liberty charges its access energy
+at every clock edge, so the two parts likely count the same access power
+twice and the SRAM share is high. These figures are estimates, because the
+SRAM model is abstract and typical-only, and the drop takes the M9 pins as
+ideal sources.
 
 ==================================  ===============
 Figure                              Value
 ==================================  ===============
 Total power                         178.4 mW
-SRAM macros                         130.9 mW
+SRAM macros, abstract model         80.9 mW
+SRAM macros, 2.5 mW each            50.0 mW
+Registers                           17.3 mW
+Combinational logic                 16.3 mW
 Clock network                       13.9 mW
-Leakage                             2.7 mW
+Leakage, included above             2.7 mW
 Static drop on VDD                  1.09 % (7.6 mV)
 Static drop on VSS                  1.26 % (8.8 mV)
 ==================================  ===============
+
+The groups above add up to the total. Of the leakage, 2.6 mW is the SRAMs'.
 
 In the SoC the drop of the SoC grid adds to the block's, so the SoC's share
 of the drop budget must allow for the block's 1.3%, and for at most 3% if a

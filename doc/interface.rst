@@ -230,11 +230,12 @@ set of the latest APPLY write, and then reads 0.
 
 An AXI4-Lite reset clears the flag and returns the pending set to its reset
 values, so APPLY reads 0 after it, although the next pass start takes those
-reset values. A core reset leaves the flag and the pending set unchanged, and
-no pass start takes a set while the core reset is asserted. After a core
-reset APPLY thus reads 1 only while a set is pending, and the first pass
-after the reset takes that set. Section 5 gives the outcomes of APPLY against
-other requests.
+reset values. An APPLY write whose handshake falls on the edge that first
+samples ``axil_rst_n`` low loads nothing (section 5). A core reset leaves the
+flag and the pending set unchanged, and no pass start takes a set while the
+core reset is asserted. After a core reset APPLY thus reads 1 only while a
+set is pending, and the first pass after the reset takes that set. Section 5
+gives the outcomes of APPLY against other requests.
 
 4.3 Counters
 ------------
@@ -328,14 +329,19 @@ resource is given below.
        restarts at 0. Map words already written stay in the memories. A
        result pass cut by the reset ends without its last beat.
    * - AXI4-Lite reset during a transfer
-     - An access taken at the edge that first samples ``axil_rst_n`` low, or
-       in progress, ends without a response, and the staging registers and
-       pending set return to their reset values. APPLY reads 0 after the
-       reset. The core runs on, and a pass in progress keeps the parameters
-       that it took. An APPLY write taken at that first edge still loads the
-       pending set, which holds that set for one ``axil_clk`` cycle before the
-       reset values replace it, so a pass that starts in those two ``clk``
-       cycles takes the set of the write that got no response.
+     - A write whose handshake falls on the edge that first samples
+       ``axil_rst_n`` low has no effect. It changes neither the staging
+       registers, the pending set nor the pending flag, and it gets no
+       response. An access in progress at that edge also ends without a
+       response, although a write accepted at an earlier edge has taken
+       effect. The staging registers and the pending set then return to
+       their reset values at the next ``axil_clk`` edge, and APPLY reads 0
+       after the reset. A pass that starts up to that edge takes the pending
+       set as it stood before the reset. The core runs on, and a pass in
+       progress keeps the parameters that it took. Release 1.0, which can
+       still be built, let a write at that first edge change the staging
+       registers and load the pending set, which a pass that started in the
+       next two ``clk`` cycles then took.
    * - Core reset during an AXI4-Lite transfer
      - The transfer completes normally, as for any register access during a
        core reset.
@@ -358,7 +364,10 @@ A reset is at least 2 cycles of its own clock long (``rst_n`` 2 ``clk``
 cycles, ``axil_rst_n`` 2 ``axil_clk`` cycles). The resets may overlap in any
 way, and both clocks must run while either is low. No port accepts a transfer
 while the logic behind it is in reset, following reset rules (a) and (b) of
-section 1.
+section 1. A handshake can still take place at the first edge that samples a
+reset low, because its ready was set in the cycle before. A stream word taken
+there is discarded by the reset, and an AXI4-Lite access taken there is
+ignored and gets no response (section 5).
 
 A core reset alone leaves the staging registers, the pending set, the APPLY
 pending flag and the memory contents as they were. An AXI4-Lite reset alone

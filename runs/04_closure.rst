@@ -50,7 +50,8 @@ The lines below are from the flow's reports of this run.
 Results
 =======
 
-The table below compares the sign-off figures of run 03 and this run.
+The table below compares the sign-off figures of run 03 and this run. The
+clock rows name their source in a note after the table.
 
 ==========================  ==============  ==============
 Figure                      Run 03          Run 04
@@ -60,8 +61,11 @@ Setup, func, SS             +32.9 ps        +24.5 ps
 Hold, func, FF              +4.2 ps         +8.5 ps
 Hold, func, SS              +21.4 ps        +22.9 ps
 Setup, shift, SS            not recorded    +5,398 ps
-Clock latency, skew         317 ps, 34.5    317 ps, 34.5 ps
-Clock slew at TT            26.5 ps         22.8 ps
+Clock latency [1]           316.7 ps        317.1 ps
+Clock skew [1]              34.5 ps         34.5 ps
+Insertion delay [2]         not recorded    322.3 ps
+Skew over all sinks [2]     not recorded    37.9 ps
+Clock-pin slew at TT [1]    26.5 ps         22.8 ps
 Static IR drop VDD, VSS     not recorded    1.09 %, 1.26 %
 Power on the workload       178.4 mW        178.4 mW
 Synthesized cells           58,650          58,666
@@ -69,6 +73,16 @@ Placed cells                not recorded    72,639
 Cell area                   11,870 um2      12,052 um2
 Wire length                 684,983 um      682,246 um
 ==========================  ==============  ==============
+
+[1] the sign-off command's clock check, from its figures clock_latency_ns,
+clock_skew_ns and clock_slew_ps. The latency is the mean clock arrival at
+the registers of the later clock at SS, which is ``axil_clk`` in both runs.
+The skew is the check's own figure, and the slew is the worst of the clock
+pins at TT. [2] the project's clock report (scripts/clock_report.tcl) at SS
+on the sign-off's parasitics, the latest insertion delay and the skew over
+all 15,133 sinks of both clocks with the SRAM clock pins. These are the
+figures that the README holds against the specification's limits. No such
+report was kept for run 03.
 
 The setup slack fell by 8 ps with the new placement. The worst setup path
 now runs from the map stream input ``s_map_tuser[4]`` into the map FIFO,

@@ -13,3 +13,17 @@ rmm,setup_slack_ns,0.024475
 rmm,synth_cells,58666
 rmm,timed_endpoints,67542
 rmm,wire_length_um,682246
+rmm_eco,bench_stall_pct,73.08
+rmm_eco,bench_throughput_pct,100
+rmm_eco,cell_area_um2,12052.5
+rmm_eco,core_area_um2,60572.6
+rmm_eco,die_area_um2,63204.9
+rmm_eco,excepted_endpoints,0
+rmm_eco,exceptions,2
+rmm_eco,hold_slack_ns,0.008534
+rmm_eco,period_ns,0.6944
+rmm_eco,power_mw,178.386
+rmm_eco,setup_slack_ns,0.024465
+rmm_eco,synth_cells,58671
+rmm_eco,timed_endpoints,67542
+rmm_eco,wire_length_um,682364
