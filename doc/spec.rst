@@ -350,10 +350,12 @@ pending set. APPLY keeps reading 1, and the next pass start takes the values
 of the second write, so the set of the first write reaches no pass.
 
 An AXI4-Lite reset clears the flag, and the pending set returns to its reset
-values, which the next pass start takes while APPLY reads 0. A core reset
-leaves the flag and the pending set unchanged, and no pass start takes a set
-while ``rst_q`` is asserted. After a core reset APPLY therefore reads 1 only
-while a set is pending, and the first pass after the reset takes that set.
+values, which the next pass start takes while APPLY reads 0. An APPLY write
+whose handshake falls on the first edge of that reset loads nothing
+(section 8). A core reset leaves the flag and the pending set unchanged, and
+no pass start takes a set while ``rst_q`` is asserted. After a core reset
+APPLY therefore reads 1 only while a set is pending, and the first pass after
+the reset takes that set.
 
 7.2 Parameters travelling with the pass
 ---------------------------------------
@@ -435,6 +437,14 @@ edge that samples it high. ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the
 first ``axil_clk`` edge that samples ``axil_rst_n`` low until the second edge
 that samples it high.
+
+A handshake can still take place at that first edge, because the ready was
+set in the cycle before. The slave's write handshake therefore also takes
+``axil_rst_n`` itself, so a write at that edge changes no staging register,
+loads no pending set and sets no pending flag, and it gets no response. A
+pass that starts before the reset values load, up to the next ``axil_clk``
+edge, takes the pending set as it stood before the reset. Release 1.0 let
+such a write take effect (design review item RF-6).
 
 9 Clocks and modes
 ==================
@@ -624,15 +634,23 @@ The buffer spacing was bound after the first tree, on which single wires ran
 gate also stood near the root, and the enable paths from the stall failed by
 up to 277 ps (runs/02_first_route.rst). The final layout has 1,068 gate copies.
 
-The limits apply across all sinks of both clocks, SRAM clock pins included,
-and come from balancing with the neighbouring DSP cluster. The table below
-gives the limits and the figures that the clock report script measured over
-all 15,132 sinks of the extracted final layout (runs/02_first_route.rst).
+The insertion and skew limits apply across all sinks of both clocks, SRAM
+clock pins included, and come from balancing with the neighbouring DSP
+cluster. The requirements and the constraints set no clock slew limit. The
+slew is held to 60 ps at every pin of the tree, the bar that the sign-off
+command's clock check sets for clock pins at TT on this kit, and the tree is
+built to its 35 ps target at SS so that it meets 60 ps at every corner. The
+clock report script measures the slew at every tree pin at SS, TT and FF.
+The shift mode runs on the same clock ports and the same tree, at a longer
+period that changes no slew, so its figures are those of the functional
+mode. The table below gives the limits and the figures that the clock report
+script measured over all 15,132 sinks of the extracted final layout
+(runs/02_first_route.rst).
 
 ======  ==============  =========  ===============
 Corner  Insertion (ps)  Skew (ps)  Worst slew (ps)
 ======  ==============  =========  ===============
-Limit   380             60
+Limit   380             60         60
 SS      328.6           34.6       55.4
 TT      244.9           25.1       43.2
 FF      197.8           20.5       38.0
@@ -822,7 +840,11 @@ Run                   Content
                       set pending, with a pass end in the issue register, and an access
                       in the first cycle after the reset
 ``test=reset_axil``   AXI4-Lite resets alone in mid-traffic and around APPLY, with APPLY
-                      taken before the reset and after it
+                      taken before the reset and after it. From release 1.1 also an
+                      APPLY write at the first edge that samples ``axil_rst_n`` low,
+                      with a pass start one and two ``clk`` edges later, and an APPLY
+                      write one ``axil_clk`` edge before the reset, with a pass start
+                      from the edge before the reset to two edges after it
 ``test=reset_both``   both resets at minimum length on schedules that assert and release
                       them in either order
 ====================  ====================================================================
@@ -884,17 +906,20 @@ Utilization                       63.61 %
 ================================  ==========================
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, which is recorded with the change. One change has been made since the
-freeze. Commit b8ef454 replaces the APPLY toggle comparison by the pending
+test, which is recorded with the change. One change was made before release
+1.0. Commit b8ef454 replaces the APPLY toggle comparison by the pending
 flag of section 7.1, because the toggles misread APPLY after two writes and
 after a core reset (design review item RF-1). It adds 16 cells and keeps the
-outline.
+outline. After release 1.0 the RTL in ``rtl/`` stays as released, and a
+change is made as an ECO on the released layout (section 17).
 
 16 Release 1.0
 ==============
 
-Release 1.0 is the design of commit bb71d7b. Later commits change only
-documents and run records. A clean clone of bb71d7b, built by
+Release 1.0 is the design of commit bb71d7b. Later commits change its
+documents and run records and add the ECO of release 1.1, which leaves the
+RTL, bench, constraints and flow of release 1.0 as they are, so that
+``make`` still rebuilds its database. A clean clone of bb71d7b, built by
 ``make signoff SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS with 28 checks
 passed and 6 with nothing to judge, and every own check passed in the same
 run (runs/04_closure.rst). The figures of that run are listed below.
@@ -917,3 +942,35 @@ Utilization of the frozen core      63.62 %
 
 The power, the drop and every path through an SRAM rest on the kit's
 typical-only abstract SRAM model and are estimates.
+
+17 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with the write strobe of section 8, made as an
+ECO on the released routed database (design review item RF-6). The RTL and
+bench changes stand as patches in ``eco/``, which make applies to a copy in
+``build/rmm_eco/src``. The patched RTL is synthesized, and its changed
+registers' input cones are copied into the released final netlist by
+``scripts/eco_cones.py``. The ECO stage ``flow/eco_apply.tcl`` brings the
+released database to that netlist with the released cells locked, places
+the new cells, routes only the nets whose pins changed and would repair hold
+if a corner missed. Its sign-off configuration ``signoff/rmm_eco.toml``
+(name ``rmm_eco``) uses the same locked limits, the patched bench and the
+resynthesized netlist, and holds the ports, pins, pin order, outline,
+placement and clock tree to the released layout. The targets below are
+derived from the change's size in runs/05_eco.rst.
+
+================================  ==========  ==========
+Figure                            Target      Release 1.1
+================================  ==========  ==========
+Cells added                       1           1
+Cells removed, moved or resized   0           0
+Nets routed again                 6           6
+================================  ==========  ==========
+
+A clean clone of commit 304e407, built by ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt release 1.0 and the ECO and gave SIGNOFF
+PASS for ``rmm`` and ``rmm_eco`` under the release bars (runs/05_eco.rst).
+The ECO moved the setup slack at SS by 0.01 ps, to +24.47 ps, left hold,
+the clock tree, the drop and the power of section 16 as they were, and adds
+one cell to the 72,639 placed cells of release 1.0.
