@@ -679,8 +679,10 @@ The via arrays from M6 up use cut pitches of 0.078 um (M6 to M8) and
 Static IR drop is limited to 3% of the supply on each rail (18.9 mV at
 0.63 V). The power figure of each SRAM is 2.5 mW at one read per cycle, 50 mW
 for the 20 macros, which is an estimate on the abstract model. The
-standard-cell power comes from the activity of the workload run. No IR-drop
-figure is recorded in a run yet.
+standard-cell power comes from the activity of the workload run. The sign-off
+of run 04 gave 178.4 mW in all, 130.9 mW of it for the 20 macros, and a
+static drop of 1.09 % on VDD and 1.26 % on VSS (section 16). The integration
+notes give the split.
 
 10.6 Routing layers
 -------------------
