@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rmm.common.toml : sign-off settings shared by the release and its ECO
+# rmm.common.toml : sign-off settings shared by the releases and the grade
 # ----------------------------------------------------------------------------
 # Both clocks come from one source with rising edges together every second
 # core cycle, so every path between them is timed as synchronous.
@@ -11,17 +11,6 @@ related_clocks = [["axil_clk", "clk"]]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan

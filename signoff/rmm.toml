@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # rmm.toml : sign-off configuration of the rmm block
 # ----------------------------------------------------------------------------
-include = ["signoff/rmm.limits.toml", "signoff/rmm.common.toml"]
+include = ["signoff/rmm.limits.toml", "signoff/rmm.common.toml", "signoff/rmm.modes.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # rmm_eco.toml : sign-off configuration of the release 1.1 ECO
 # ----------------------------------------------------------------------------
-include = ["signoff/rmm.limits.toml", "signoff/rmm.common.toml"]
+include = ["signoff/rmm.limits.toml", "signoff/rmm.common.toml", "signoff/rmm.modes.toml"]
 name    = "rmm_eco"
 design  = "eco/design.json"
 

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# rmm_1600.toml : sign-off configuration of the 1.6 GHz speed grade
+# ----------------------------------------------------------------------------
+include = ["signoff/rmm_1600.limits.toml", "signoff/rmm.common.toml"]
+name    = "rmm_1600"
+design  = "rmm_1600/design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rmm_1600/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rmm_1600/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The design is the release 1.1 RTL. The netlist is the grade's synthesis of
+# it with the grade's restructuring patch, and the layout is the grade's own.
+[files]
+synth = "build/rmm_1600/build/rmm/synth/rmm.v"
+def   = "build/rmm_1600/build/rmm/6_final.def"
+gds   = "build/rmm_1600/build/rmm/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+# The grade is placed and routed anew, inside the outline and with the pins
+# of release 1.0.
+[frozen]
+start  = "build/rmm/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.6 GHz grade drops into the same place in the SoC as release 1.0, so its outline and every pin's position and order stay"
