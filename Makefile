@@ -18,6 +18,11 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 
+# The speed grade's rules are left out of the make that runs in its tree.
+ifeq ($(GRADE_SUBMAKE),)
+include flow/rmm_1600/grade.mk
+endif
+
 # The early check runs on the placed layout once the flow names it in
 # EARLY_INPUT, else on the synthesized netlist.
 EARLY_INPUT ?= $(SYNTH_NETLIST)

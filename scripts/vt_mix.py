@@ -15,6 +15,10 @@ UNCOUNTED_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 FLAVOURS = [("SL", "SLVT"), ("L", "LVT"), ("R", "RVT")]
 FLAVOUR_PATTERN = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
+# Flip-flops and clock gates are also counted apart, since their threshold
+# sets the clock-to-output and setup time of every stage.
+SEQUENTIAL_KINDS = [("flip-flops", re.compile(r"^(SDF|DFF)")), ("clock gates", re.compile(r"^ICG"))]
+
 
 class CannotRun(Exception):
     pass
@@ -69,6 +73,7 @@ def read_components(path):
 def count(components, masters):
     cells = {tag: 0 for tag, _ in FLAVOURS}
     area = {tag: 0.0 for tag, _ in FLAVOURS}
+    sequential = {kind: {tag: 0 for tag, _ in FLAVOURS} for kind, _ in SEQUENTIAL_KINDS}
     uncounted = 0
     macros = 0
     for master in components:
@@ -86,9 +91,12 @@ def count(components, masters):
             raise CannotRun(f"master {master} has no threshold voltage in its name")
         cells[flavour.group(1)] += 1
         area[flavour.group(1)] += size
+        for kind, pattern in SEQUENTIAL_KINDS:
+            if pattern.match(master):
+                sequential[kind][flavour.group(1)] += 1
     if not sum(cells.values()):
         raise CannotRun("the layout holds no standard cell")
-    return cells, area, uncounted, macros
+    return cells, area, sequential, uncounted, macros
 
 
 def main():
@@ -103,7 +111,7 @@ def main():
         masters = {}
         for path in options.lef:
             read_lef(path, masters)
-        cells, area, uncounted, macros = count(read_components(options.layout), masters)
+        cells, area, sequential, uncounted, macros = count(read_components(options.layout), masters)
     except CannotRun as error:
         print(f"vt_mix: {error}", file=sys.stderr)
         return CANNOT_RUN
@@ -118,6 +126,12 @@ def main():
         lines.append(f"{name:<8} {cells[tag]:>8} {100.0 * cells[tag] / total_cells:>6.1f}% "
                      f"{area[tag]:>10.1f} {100.0 * area[tag] / total_area:>6.1f}%")
     lines.append(f"{'total':<8} {total_cells:>8} {'':>7} {total_area:>10.1f}")
+    lines.append("")
+    lines.append(f"{'':<12} " + " ".join(f"{name:>8}" for _, name in FLAVOURS) + f" {'total':>8}")
+    for kind, _ in SEQUENTIAL_KINDS:
+        counts = sequential[kind]
+        lines.append(f"{kind:<12} " + " ".join(f"{counts[tag]:>8}" for tag, _ in FLAVOURS)
+                     + f" {sum(counts.values()):>8}")
     lines.append("")
     lines.append(f"not counted: {uncounted} fill, decap and tap cells, {macros} macros")
     verdict = "met" if share <= options.limit else "missed"

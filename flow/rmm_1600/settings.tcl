@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings of the 1.6 GHz speed grade
+# ----------------------------------------------------------------------------
+# Read after the release's settings, which stay in force unless set here.
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The routed layout gets a last setup repair on extracted wires, with a
+# margin for the difference to sign-off's extraction.
+set eco_setup_margin    5.0           ;# ps
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Leaf nets whose slowest pin passes this slew at SS on placement estimates
+# are split between two buffers, for the 60 ps limit at every corner.
+set clock_split_slew    55.0          ;# ps
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Every signal pin as in the release's layout, from the layout after its scan
+# stitching, which the make file of the grade copies into the tree.
+set released_pins_def   build/released/3_2_stitch.def
