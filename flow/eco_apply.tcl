@@ -84,15 +84,15 @@ foreach name $removed {
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Fill is taken out only near the new cells. Every released cell is locked,
-# so only the new ones move, and fill that the new cells do not cover goes
-# back under its own name and place.
-proc place_new_cells {cells} {
-    global released fill_window dbu fill_cells
+# Fill is taken out only near the new cells, unless the caller took it out
+# already. Every released cell is locked, so only the new ones move, and
+# fill that the new cells do not cover goes back under its own name and
+# place.
+proc place_new_cells {cells {cleared {}}} {
+    global released fill_window dbu fill_cells row_height
 
     set block [ord::get_db_block]
     set window [expr {round($fill_window * $dbu)}]
-    set cleared {}
     foreach filler [$block getInsts] {
         if {![[$filler getMaster] isFiller]} {
             continue
@@ -123,6 +123,17 @@ proc place_new_cells {cells} {
         [$block findInst $name] setPlacementStatus $status
     }
 
+    # New cells by row, so that each fill cell is compared with the few
+    # in its own rows
+    set band [expr {round($row_height * $dbu)}]
+    set boxes [dict create]
+    foreach cell $cells {
+        set box [$cell getBBox]
+        for {set row [expr {[$box yMin] / $band}]} {$row <= ([$box yMax] - 1) / $band} {incr row} {
+            dict lappend boxes $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
     set restored 0
     foreach entry $cleared {
         lassign $entry name master location orient status
@@ -130,12 +141,16 @@ proc place_new_cells {cells} {
         set height [[[ord::get_db] findMaster $master] getHeight]
         lassign $location x y
         set covered 0
-        foreach cell $cells {
-            set box [$cell getBBox]
-            if {[$box xMax] > $x && [$box xMin] < $x + $width &&
-                [$box yMax] > $y && [$box yMin] < $y + $height} {
-                set covered 1
-                break
+        for {set row [expr {$y / $band}]} {$row <= ($y + $height - 1) / $band && !$covered} {incr row} {
+            if {![dict exists $boxes $row]} {
+                continue
+            }
+            foreach box [dict get $boxes $row] {
+                lassign $box x_min y_min x_max y_max
+                if {$x_max > $x && $x_min < $x + $width && $y_max > $y && $y_min < $y + $height} {
+                    set covered 1
+                    break
+                }
             }
         }
         if {!$covered} {
@@ -202,8 +217,33 @@ if {$hold_missed} {
     foreach inst [$block getInsts] {
         dict set before_hold [$inst getName] 1
     }
+
+    # The released rows are filled, which leaves the repair no free site.
+    # All fill comes out first and goes back wherever no buffer stands.
+    set fill_taken {}
+    foreach filler [$block getInsts] {
+        if {[[$filler getMaster] isFiller]} {
+            lappend fill_taken [list [$filler getName] [[$filler getMaster] getName] \
+                                    [$filler getLocation] [$filler getOrient] [$filler getPlacementStatus]]
+            odb::dbInst_destroy $filler
+        }
+    }
+
+    # Released cells keep their masters, so the repair can only add buffers.
+    set marked {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend marked $inst
+        }
+    }
+
     global_route -start_incremental
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    foreach inst $marked {
+        $inst setDoNotTouch 0
+    }
+
     set buffers {}
     foreach inst [$block getInsts] {
         if {![dict exists $before_hold [$inst getName]]} {
@@ -225,7 +265,7 @@ if {$hold_missed} {
             }
         }
     }
-    place_new_cells $buffers
+    place_new_cells $buffers $fill_taken
     incr rerouted [route_touched_nets 7_2_eco_hold]
 }
 
@@ -255,3 +295,11 @@ foreach corner $corners {
         -fields {slew cap fanout} -digits 1 >> $timing_report
 }
 report_corner_summary 7_eco $corners
+
+# A hold miss that the repair left stops the stage.
+foreach corner $corners {
+    set worst_hold [lindex [corner_slacks $corner min] 0]
+    if {$worst_hold < 0} {
+        error [format "hold misses by %.1f ps at the %s corner after the ECO" [expr {-$worst_hold}] $corner]
+    }
+}

@@ -80,8 +80,10 @@ sees caught by this run.
 3 ECO
 =====
 
-The patched RTL was synthesized with the release's script (58,691 cells
-against 58,666). ``scripts/eco_cones.py`` copied the input cones of the 378
+The patched RTL was synthesized with the release's script. Synthesis's own
+report counts 58,691 cells against 58,686 for the released RTL, the 20
+macros included. The sign-off counts 58,671 against 58,666 (the figure
+``synth_cells``, in the table of section 4), without the macros. ``scripts/eco_cones.py`` copied the input cones of the 378
 changed register inputs (every staging register, the APPLY toggle and the
 enable of the pending set's clock gate, 400 pins with the gate's copies)
 from that netlist into the released final netlist, 919 cells in all. The
@@ -134,8 +136,9 @@ Signal wire length              682,246 um      682,364 um
 ==============================  ==============  ==============
 
 [1] the sign-off command's clock check, whose tree the ECO leaves as
-released. [2] the sign-off's count of the synthesized netlist, without
-buffers and ties.
+released. [2] the sign-off's count of the cells of the synthesized netlist
+(``synth_cells``), without the 20 macros; its count without buffers and
+ties (``logic_cells``) is 58,622 and 58,627.
 
 The setup slack at SS moved by 0.01 ps and hold did not move. The ECO's
 paths through the new gate start at the AXI4-Lite inputs and end at the
