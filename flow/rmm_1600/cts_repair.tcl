@@ -99,6 +99,7 @@ foreach port [get_ports {s_det_* s_map_* m_res_*} -filter "direction == input"] 
     }
 }
 set moved 0
+set gate_buffers [dict create]
 foreach name [dict keys $port_gates] {
     set inst   [$block findInst $name]
     set master [$inst getMaster]
@@ -109,13 +110,50 @@ foreach name [dict keys $port_gates] {
     $inst swapMaster $slvt
     set clock_pin [get_pins $name/CLK]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $clock_pin \
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $clock_pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name port_gate_clock_$moved -net_name port_gate_clock_$moved
+        -buffer_name port_gate_clock_$moved -net_name port_gate_clock_$moved]
+    dict set gate_buffers $name [get_full_name $buffer]
     incr moved
 }
-puts [format "%-24s %10d" "port clock gates" $moved]
 estimate_parasitics -placement
+
+# The sign-off holds the registers on port paths within 5 % of the period of
+# the mean arrival. A gate whose registers the buffer takes past the mean by
+# more than port_gate_window keeps its SLVT master but loses the buffer.
+proc arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+    set total [expr {$total + [arrival $pin]}]
+    incr count
+}
+set mean [expr {$total / $count}]
+set removed 0
+dict for {name buffer_name} $gate_buffers {
+    set latest 0.0
+    foreach pin [get_fanout -from [get_pins $name/GCLK] -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set latest [expr {max($latest, [arrival $pin])}]
+    }
+    if {$latest > $mean + $port_gate_window} {
+        set buffer [$block findInst $buffer_name]
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        set gate_clock [[$block findInst $name] findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+estimate_parasitics -placement
+puts [format "%-24s %10d, %d with a clock buffer, mean %.1f ps" "port clock gates" $moved [expr {$moved - $removed}] $mean]
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -123,6 +161,23 @@ estimate_parasitics -placement
 # Each switching port gets a buffer of its own, so that the outside sees one
 # known load and drive. Timing repair keeps these buffers.
 buffer_ports -inputs -outputs
+
+# At 625 ps the repairs behind, the ECO's included, rebuild logic next to
+# the ports, and one such rebuild took a port's buffer away. The buffers are
+# therefore kept from every later change.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        [[lindex $iterms 0] getInst] setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts [format "%-24s %10d" "port buffers kept" $port_buffers]
 
 # ----------------------------------------------------------------------------
 # Repair

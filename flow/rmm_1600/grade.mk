@@ -106,7 +106,9 @@ path-classes-cases:
 # clock trees in the functional mode, route, Vt mix with flip-flops and
 # clock gates counted apart): the clock trees in the shift mode at each
 # corner, the floorplan check on the final layout, and every pin and the die
-# against release 1.0's layout. Each fails make where a limit is missed.
+# against release 1.0's layout after scan stitching, whose pins it keeps to
+# its final layout (the sign-off's frozen check compares with that). Each
+# fails make where a limit is missed.
 GRADE_CHECKS     = $(GRADE_LAYOUT)/reports/shift
 GRADE_LAYOUT_ENV = RESULTS_DIR=build/rmm NUM_CORES=$(GRADE_THREADS)
 
@@ -125,7 +127,7 @@ grade-checks: grade-final
 	    $(PNR) scripts/check_floorplan.tcl > build/rmm/logs/floorplan_check_final.log 2>&1) \
 	    || { tail -30 $(GRADE_LAYOUT)/logs/floorplan_check_final.log; exit 1; }
 	cat $(GRADE_LAYOUT)/reports/final/floorplan_check.rpt
-	python3 scripts/compare_pins.py --reference $(LAYOUT_DIR)/6_final.def --layout $(GRADE_LAYOUT)/6_final.def \
+	python3 scripts/compare_pins.py --reference $(LAYOUT_DIR)/3_2_stitch.def --layout $(GRADE_LAYOUT)/6_final.def \
 	    --report $(GRADE_LAYOUT)/reports/pins_check.rpt
 
 # The pin comparison must fail on a pin moved by one track and on a file

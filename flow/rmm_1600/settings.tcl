@@ -23,3 +23,8 @@ set clock_split_slew    55.0          ;# ps
 # Every signal pin as in the release's layout, from the layout after its scan
 # stitching, which the make file of the grade copies into the tree.
 set released_pins_def   build/released/3_2_stitch.def
+
+# Registers behind a clock gate on an input-port path may arrive at most
+# this much after the mean at SS on placement estimates once the gate's
+# clock buffer stands; the sign-off allows 5 % of the period.
+set port_gate_window    15.0          ;# ps
