@@ -62,21 +62,24 @@ route-check:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off rebuilds every stage from a clean build folder, the
-# release and then its ECO, and SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv with their figures. Both configurations run, one after
-# the other, and either one failing fails the target.
+# The whole sign-off rebuilds every stage from a clean build folder: release
+# 1.0, its ECO (release 1.1) and the 1.6 GHz grade, with the project's own
+# checks of each, and SIGNOFF_FLAGS=--record renews runs/signoff.csv with
+# their figures. The three configurations run one after the other, and any
+# one failing fails the target.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(LAYOUT_DIR) $(ECO_DIR)
+	rm -rf $(LAYOUT_DIR) $(ECO_DIR) $(GRADE_DIR) $(GRADE_SRC)
 	$(MAKE) synth
 	$(MAKE) final gds handoff layout-check density clock-report-final route-check layout-picture
 	$(MAKE) equiv-final
 	$(MAKE) own-tests
 	$(MAKE) eco-equiv
 	$(MAKE) eco-own-tests
+	$(MAKE) grade grade-checks
 	status=0; \
 	signoff run signoff/rmm.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rmm_1600.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -8,7 +8,10 @@ added DR-12, and DR-13 is a fault of the first draft of that fix. RF-1 to RF-5
 were found after RTL freeze, RF-1 in the APPLY status of the RTL and the
 others in the checks and records that come with the layout. RF-6 to RF-8
 were found after release 1.0, RF-6 in the AXI4-Lite reset of the RTL and the
-others in the README and the run records. The
+others in the README and the run records. SG-1 to SG-4 were found in the
+plan of the 1.6 GHz speed grade before its first run, and RF-9 and RF-10
+in the records and the ECO flow of release 1.1. GR-1 is the grade's one
+RTL change, reviewed by an engineer other than its author. The
 table below gives each fault with its failing case, its severity, the fix and
 the test or run that covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -249,3 +252,84 @@ is named by its plusarg.
        skew over every sink, which the specification's limits apply to.
      - runs/04_closure.rst and README, section 1, checked against the
        sign-off reports of runs 03 and 04 and the clock report of run 04
+   * - SG-1
+     - The plan let the latency of the grade grow from 10 to 11 cycles. The
+       locked bench's drain case expects ``stall_q`` low for exactly 11
+       cycles, and a second broadcast register makes it 12, so the bench
+       fails and cannot change.
+     - serious
+     - The grade keeps every cycle of release 1.1. Its only RTL change
+       (GR-1) restructures logic within a stage, and its sign-off reads the
+       release 1.1 RTL as its design, so that the ``rtl`` and ``equiv``
+       checks prove the grade's netlists equal to it register by register.
+     - The locked bench, tests/latency and the four-state run on the
+       grade's RTL (review of GR-1), and the bench, gate-level, ``rtl`` and
+       ``equiv`` checks of the grade's sign-off (runs/09_signoff_1_2.rst)
+   * - SG-2
+     - Retimed at 625 ps, ``m_res_tready`` reaches the commit registers at
+       -43.7 ps through the commit logic, and the map input the map FIFO at
+       -47.5 ps, while the plan watched the result output (+18.6 ps).
+     - serious
+     - ``m_res_tready`` is moved to the end of its cones by the RTL (GR-1).
+       The map input's clock gates take the SLVT master and, where their
+       registers stay near the mean, a clock buffer of their own.
+     - The port table of runs/06_derivation.rst, the grade's runs in
+       runs/07_grade_closure.rst, and its port timing by interface at SS
+       and FF in the views (``m_res_`` input +10.1 ps, ``s_map_`` input
+       +3.4 ps at SS in run 07h)
+   * - SG-3
+     - The plan's 460 ps of logic a stage assumed LVT flip-flops, while
+       13,161 of the released 15,113 flip-flops are RVT.
+     - serious
+     - The grade's repairs change flip-flops and logic on the critical paths
+       to LVT and SLVT, and the Vt mix report counts flip-flops and clock
+       gates apart by threshold. The SRAM write-data launch flops keep
+       their hold margin at FF.
+     - The class table of runs/06_derivation.rst with the threshold on each
+       worst path, and the Vt mix of run 07h (flip-flops 463 SLVT, 1,938
+       LVT, 12,712 RVT; 10.6% SLVT of all cells)
+   * - SG-4
+     - The AXI4-Lite budget stays 625 ps while its period falls to 1250 ps,
+       and the address to read data path keeps only +2.8 ps retimed.
+     - minor
+     - The path is watched from the first run; it needed no change of its
+       own.
+     - runs/06_derivation.rst (+2.8 ps) and the ``s_axil_`` rows of the
+       grade's port timing (+23.2 ps setup at SS, +11.0 ps hold at FF in
+       run 07h)
+   * - GR-1
+     - The grade's RTL patch on the reduction unit (rmm_1600/rtl.patch),
+       reviewed before the grade's sign-off.
+     - review
+     - Every next state and clock-gate enable that depends on
+       ``m_res_tready`` is formed for a held and a ready stream and kept
+       as nets, and the ready selects between them last. No register is
+       added or removed. In four-state simulation an unknown ready now
+       leaves ``commit_index`` and ``select_index`` unknown where release
+       1.1 held them; the netlists are the same and no bench drives an
+       unknown ready.
+     - A register-matched proof of the patched module against release 1.1
+       with five lanes (535 of 535 points, 537 with the gate cell's latch
+       model), which failed on four planted faults; the locked bench, the
+       latency check and the four-state run on the grade's RTL, with logs
+       equal to release 1.1's
+   * - RF-9
+     - The record of run 05 gave 58,691 and 58,671 synthesized cells for
+       the patched RTL without naming who counted each.
+     - minor
+     - The record names both: synthesis's own report with the 20 macros,
+       and the sign-off's ``synth_cells`` without them, beside the
+       release's 58,686 and 58,666.
+     - runs/05_eco.rst, sections 3 and 4
+   * - RF-10
+     - The hold-repair branch of the ECO stage had never run.
+     - serious
+     - With a planted miss it placed no buffer, since the released rows are
+       full of fill, and ended with exit 0. It now takes all fill out first
+       and puts back what no buffer covers, keeps released cells from
+       resizing, and the stage stops on a hold miss left after it. The
+       released ECO result is unchanged.
+     - runs/08_eco_hold.rst: 488 buffers placed with every released cell
+       locked, 0 router violations, counted by the sign-off's frozen check
+       (``cells_added`` 489, ``cells_moved`` 0); without the plant the
+       stage gives the released database byte for byte

@@ -239,20 +239,46 @@ foreach supply {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+# A routed layout's wires are read from its DEF, whose NETS section holds
+# one layer name after each ROUTED or NEW.
 set above 0
+set routed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr above
+}
+if {$routed} {
+    set tech [[ord::get_db] getTech]
+    set handle [open $results_dir/$stage.def]
+    set in_nets 0
+    set net_above 0
+    while {[gets $handle line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS \d+ ;} $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
             break
         }
+        if {[regexp {^\s*- } $line]} {
+            set net_above 0
+        }
+        foreach {-> layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL"} {
+                error "layer $layer_name of $results_dir/$stage.def is not in the technology"
+            }
+            if {!$net_above && [$layer getRoutingLevel] > $top_level} {
+                set net_above 1
+                incr above
+            }
+        }
+    }
+    close $handle
+    if {!$in_nets} {
+        error "$results_dir/$stage.def has no NETS section"
     }
 }
 set layers_ok [expr {[lindex [split $signal_layers -] 1] eq $top_signal_layer && $above == 0}]

@@ -7,29 +7,42 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+results=$log_dir/results
+: > "$results"
 
 # ----------------------------------------------------------------------------
 # Step runner
 # ----------------------------------------------------------------------------
 # Each step runs with its log in build/ci; a step passes only on exit 0 and,
-# where a pattern is given, only when its log holds that pattern.
+# where a pattern is given, only when its log holds that pattern. Results go
+# to one file, which the steps of the grade write from their own process.
 step() {
     local name=$1 pattern=$2
     shift 2
     local start=$SECONDS
     echo "=== $name"
     if "$@" > "$log_dir/$name.log" 2>&1 && { [ -z "$pattern" ] || grep -Eq "$pattern" "$log_dir/$name.log"; }; then
-        passed=$((passed + 1))
+        echo "PASS $name" >> "$results"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $name" >> "$results"
         echo "FAIL $name ($((SECONDS - start)) s)"
         tail -30 "$log_dir/$name.log"
     fi
+}
+
+# The 1.6 GHz grade: its function, its flow through detailed routing and the
+# views, its early check, its equivalence proof and its own checks. It reads
+# the release's layout after scan stitching, and runs beside the release's
+# flow from then on.
+grade_steps() {
+    step grade_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
+        signoff run signoff/rmm_1600.toml --only lock,design,bench --out build/signoff/ci_grade_function
+    step grade_layout "ROUTE CHECK PASS" make grade-final grade-checks
+    step grade_early "^SIGNOFF PARTIAL" make grade-early
+    step grade_equivalence "" make grade-equiv
+    step grade_own_tests "^[0-9]+ passed, 0 failed" make grade-own-tests
+    step grade_cases "" make path-classes-cases compare-pins-cases
 }
 
 # ----------------------------------------------------------------------------
@@ -51,6 +64,10 @@ step eco_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
 # Flow at full size through detailed routing
 # ----------------------------------------------------------------------------
 step synthesis "" make synth
+step stitch "" make build/rmm/3_2_stitch.def
+
+grade_steps &
+grade_job=$!
 step layout "" make final handoff
 step route_check "ROUTE CHECK PASS" make route-check
 step layout_check "" make layout-check density clock-report-final layout-check-fault vt-mix-cases readback-cases excerpts-cases
@@ -64,7 +81,11 @@ step own_tests "^[0-9]+ passed, 0 failed" make own-tests
 step eco_layout "" make eco-views
 step eco_equivalence "" make eco-equiv
 
+wait "$grade_job"
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo
-[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+[ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
