@@ -156,6 +156,29 @@ estimate_parasitics -placement
 puts [format "%-24s %10d, %d with a clock buffer, mean %.1f ps" "port clock gates" $moved [expr {$moved - $removed}] $mean]
 
 # ----------------------------------------------------------------------------
+# Flip-flops on input port paths
+# ----------------------------------------------------------------------------
+# The stream inputs end at RVT flip-flops whose setup time is about 10 ps
+# longer than that of their LVT twins, and their hold padding at FF leaves
+# no room at SS. They take the LVT master (design review item SG-3).
+set port_flops 0
+foreach port [get_ports {s_det_* s_map_* m_res_*} -filter "direction == input"] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst   [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH\w+)_ASAP7_75t_R$} $master -> base]} {
+            $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+            incr port_flops
+        }
+    }
+}
+puts [format "%-24s %10d" "port flip-flops to LVT" $port_flops]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Each switching port gets a buffer of its own, so that the outside sees one

@@ -28,3 +28,16 @@ set released_pins_def   build/released/3_2_stitch.def
 # this much after the mean at SS on placement estimates once the gate's
 # clock buffer stands; the sign-off allows 5 % of the period.
 set port_gate_window    15.0          ;# ps
+
+
+# The ECO stage gives port clock gates that still miss the setup margin a
+# buffer of this cell where their registers stay within this window of the
+# mean on extracted wires, against the sign-off's 31.25 ps.
+set port_gate_eco_buffer BUFx4_ASAP7_75t_SL
+set port_gate_eco_window 24.0         ;# ps
+
+# Hold margins. The map input's hold padding at FF costs its setup at SS
+# about 1.5 times over, so the grade keeps 5 ps in hand where the release
+# keeps 10; the sign-off read FF hold 2.2 ps under the flow's in run 07h.
+set hold_margin         5.0           ;# ps
+set eco_hold_margin     5.0           ;# ps
