@@ -264,3 +264,58 @@ software may prepare the next set while a pass runs. A second APPLY before a
 pass start replaces the pending set, and APPLY stays 1 until a pass takes the
 second set. The Interface specification, sections 4.2 and 5, gives the
 outcome where an APPLY write and a pass start meet.
+
+9 Speed grade at 1.6 GHz
+========================
+
+The 1.6 GHz grade has the outline, pins, pin order, supply pins, ports,
+registers and function of the block above, and drops into the same place
+in the SoC. Only its clocks and timing differ. ``clk`` runs at 625.0 ps and
+``axil_clk`` at 1250.0 ps, still in phase every second ``clk`` cycle, and
+scan shift stays at 100 MHz. The port budgets of section 6 are unchanged in
+picoseconds, so the AXI4-Lite budget of 625 ps is half the ``axil_clk``
+period. The grade's hand-off views are written by the same make targets
+into ``build/rmm_1600/build/rmm/views``.
+
+The table below gives the grade's port timing by interface against these
+budgets, from the views of run 09 (setup at SS, hold at FF, extracted
+parasitics of the flow).
+
+=========  =========  =========  =======  ===========  ==========
+Interface  Direction  Clock      Budget   Setup, SS    Hold, FF
+=========  =========  =========  =======  ===========  ==========
+s_det\_    input      clk        280 ps   +9.5 ps      +12.5 ps
+s_det\_    output     clk        280 ps   +121.9 ps    +41.1 ps
+s_map\_    input      clk        350 ps   +4.9 ps      +5.8 ps
+s_map\_    output     clk        350 ps   +82.1 ps     +34.6 ps
+m_res\_    input      clk        350 ps   +14.2 ps     +16.7 ps
+m_res\_    output     clk        350 ps   +55.5 ps     +34.8 ps
+s_axil\_   input      axil_clk   625 ps   +70.5 ps     +18.2 ps
+s_axil\_   output     axil_clk   625 ps   +193.7 ps    +42.7 ps
+=========  =========  =========  =======  ===========  ==========
+
+The map input keeps the least at both corners. Its paths must meet hold at
+FF and setup at SS over the same cells, with the clock tree's 5% derate on
+both sides of the budget's reference, so an SoC that drives ``s_map_*``
+later than its 350 ps budget or earlier than 0 ps would break the grade
+first.
+
+The table below gives the power on the testbench's workload at TT and the
+static drop of both grades, from the sign-off of runs 04 and 09. The SRAM
+power figure of the grade is 2.78 mW a macro, 2.5 mW scaled to one read per
+cycle at 1.6 GHz. As for the 1.44 GHz block, both are estimates on the
+kit's abstract SRAM model.
+
+==================================  ===============  ===============
+Figure                              1.44 GHz         1.6 GHz
+==================================  ===============  ===============
+Total power                         178.4 mW         198.9 mW
+SRAM macros                         130.9 mW         145.0 mW
+Clock network                       13.9 mW          17.0 mW
+Leakage, included above             2.7 mW           2.7 mW
+Static drop, worst rail             1.26 %           1.26 %
+==================================  ===============  ===============
+
+The grade's power is 11.5% above the 1.44 GHz block's, close to the
+11% of the clock ratio. The SoC's drop budget must allow for the grade's
+1.26% as for the block's 1.26%.

@@ -976,3 +976,70 @@ PASS for ``rmm`` and ``rmm_eco`` under the release bars (runs/05_eco.rst).
 The ECO moved the setup slack at SS by 0.01 ps, to +24.47 ps, left hold,
 the clock tree, the drop and the power of section 16 as they were, and adds
 one cell to the 72,639 placed cells of release 1.0.
+
+18 Speed grade at 1.6 GHz
+=========================
+
+The 1.6 GHz grade is the block of release 1.1 for the SoC's faster grade,
+whose radar clock spine runs at 40 times the 40 MS/s ADC clock. It keeps
+the function of release 1.1 cycle for cycle, R = 5 with its 20 macros, the
+outline and every pin of release 1.0, and every limit of the 1.44 GHz
+block but the clocks. Its locked limits are
+``signoff/rmm_1600.limits.toml`` and its sign-off configuration is
+``signoff/rmm_1600.toml`` (name ``rmm_1600``), which reads the release 1.1
+RTL and bench as its design.
+
+18.1 Clocks and ports
+---------------------
+
+The table below gives the clocks of the grade. ``clk`` and ``axil_clk``
+stay synchronous at 2:1, and scan shift stays at 100 MHz on both clock
+ports. Uncertainty (21 ps setup, 8 ps hold), the 5% OCV derates and the
+port budgets in picoseconds are those of section 13, so the AXI4-Lite
+budget of 625 ps is now half the ``axil_clk`` period.
+
+==========  ===========  ===========  =========
+Clock       Period       Frequency    Mode
+==========  ===========  ===========  =========
+clk         625.0 ps     1.6 GHz      func
+axil_clk    1250.0 ps    800 MHz      func
+both        10 ns        100 MHz      shift
+==========  ===========  ===========  =========
+
+The grade's constraints, ``constraints/rmm_1600/``, are the release's with
+only the two periods changed.
+
+18.2 Implementation
+-------------------
+
+The grade builds in a tree of its own, ``build/rmm_1600``, with the
+release's make files and scripts and with these differences, each derived
+from a report (runs/06_derivation.rst and runs/07_grade_closure.rst).
+
+1. The RTL patch ``rmm_1600/rtl.patch`` forms every next state and clock
+   gate enable of the reduction unit that depends on ``m_res_tready`` for
+   both values of the ready and selects with the ready last (design review
+   items SG-2 and GR-1). No register or cycle changes.
+2. Every signal pin takes the layer, shape and place of release 1.0's
+   layout.
+3. Behind the clock tree, leaf nets near the slew limit are split, the
+   clock gates whose enable an input of the streams reaches take the SLVT
+   master, and those whose registers stay near the mean get a clock buffer
+   of their own. The flip-flops at the ends of the stream inputs take the
+   LVT master (SG-3), and the port buffers are kept from later changes.
+4. Hold is repaired to 5 ps of margin, and the ECO stage repairs setup
+   before hold on the extracted routed layout.
+
+18.3 Figures
+------------
+
+The figures of the grade's sign-off are those of run 09 (runs/09_release_1_2.rst):
+the sign-off gave +3.97 ps of setup at SS and +4.19 ps of hold at FF,
+198.9 mW on the workload at TT (145.0 mW of it in the SRAM
+macros) and 1.26% of static drop on the worst rail. The clock tree's
+insertion delay is 327.6 ps and its skew 43.7 ps over every sink at SS, and
+the clock slew at most 53.3 ps at SS, 41.0 ps at TT and 35.9 ps at FF. 7.8%
+of the cells are SLVT; of the 15,113 flip-flops 353 are SLVT, 2,299 LVT and
+12,461 RVT. The design review items SG-1 to SG-4 and GR-1 give the cover of
+each finding of the plan. The power, the drop and every path through an
+SRAM rest on the kit's typical-only abstract SRAM model and are estimates.

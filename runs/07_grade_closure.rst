@@ -5,9 +5,8 @@ Run 07: closure of the 1.6 GHz grade
 The grade was built from the release 1.1 RTL with the grade's constraints
 in its own tree (``make grade-final``), first with the release's flow as it
 stands and then with one set of changes a run, each chosen from the paths,
-clock reports and sign-off items of the run before. Runs 07a to 07h below
-were made on the development build between commits 969fd85 and the grade's
-first commits. Every run synthesized and placed the whole block from
+clock reports and sign-off items of the run before. Runs 07a to 07l below
+were made on the development build between commits 969fd85 and 2d403eb. Every run synthesized and placed the whole block from
 scratch or from the first stage that its change touched. Slack is in ps at
 SS on the flow's own timing unless a column says otherwise, and a class is
 one of the path classes of run 06.
@@ -50,11 +49,29 @@ Run   Change                                           Result
                                                        FIFO register 35.6 ps after the mean.
 07h   A gate keeps its clock buffer only if its        Routed +2.1, views +3.4 at SS, hold +10.1 at
       registers stay within 15 ps of the mean          FF. 42 of 191 gates keep the buffer. Latest
-      (placement estimates)                            register 28.3 ps after the mean.
+      (placement estimates)                            register 28.3 ps after the mean. Whole sign-off
+                                                       (recorded): all but slack passed; setup -1.7 at
+                                                       SS at one map FIFO gate enable, hold +7.9 at FF.
+07i   Clock gate copies span 40 um, not 20             887 gate copies in place of 1,243, but routed
+                                                       -13.9 and views -23.0: the longer gated nets
+                                                       put the gates further ahead of their registers.
+                                                       Rejected.
+07j   ECO stage: a port gate short of the margin on    11 of 14 such gates buffered; views +3.9 at SS,
+      extracted wires gets a clock buffer where its    hold +10.0 at FF. The worst ends moved to the
+      registers stay within 24 ps of the mean. Then    map FIFO words, whose inputs carry four hold
+      5 ps of hold margin in place of 10               buffers; with 5 ps of margin views +5.0, hold
+                                                       +7.0 at FF.
+07k   LVT master for the 916 flip-flops at the ends    Views +4.9 at SS, hold +4.7 at FF. Sign-off's
+      of the stream inputs (SG-3)                      slack check: setup +3.97, hold +4.19, passed.
+07l   Hold buffers on the stream inputs in SLVT,       Setup +4.9 at SS, hold +2.9 at FF: no gain, the
+      which costs 1.67 times its FF delay at SS        other ends now bound setup. Rejected.
+      against 1.89 for RVT
 ====  ===============================================  =================================================
 
-Run 07h is the grade's layout, and its whole sign-off is run 09. Runs 07g
-and 07h were made with 6 and 4 threads and gave the same slack to 0.1 ps.
+Run 07k is the grade's layout, and its whole sign-off is run 09 on a clean
+clone. Runs 07g and 07h were made with 6 and 4 threads and gave the same
+slack to 0.1 ps. Runs 07i to 07l took the stages of 07h before the first
+stage that their change touched.
 
 2 Causes
 ========
@@ -75,6 +92,15 @@ gate's registers later, which the sign-off bounds at 5% of the period from
 the mean for registers on port paths, so the buffer stays only where that
 bound keeps its margin.
 
+The map FIFO's word registers take the map data straight from the ports
+and must meet hold at FF and setup at SS over the same cells. With the
+clock tree's 5% derate on both sides of the port budget's reference, the
+data paths carry three or four hold buffers and keep only about 5 ps at
+each corner, whatever the clock does: a later capture clock gains setup at
+SS but costs more hold padding at FF. LVT flip-flops (shorter setup) and a
+hold margin of 5 ps in place of 10 gave the last picoseconds; SLVT hold
+buffers did not.
+
 The unit paths (rotator, scorer, gate, reduction) closed with the repairs'
 threshold and size changes alone. The last misses after detailed routing,
 up to -3.5 ps on four ends in run 07h, were repaired by the ECO stage on
@@ -84,7 +110,8 @@ the extracted layout, which added 13 cells and changed 24.
 ====================
 
 The table below gives the figures of the project's own reports on the
-final layout of run 07h.
+final layout of run 07h. Run 09 gives those of the grade's final layout
+(run 07k, rebuilt from a clean clone).
 
 ==================================  =================================================
 Figure                              Value

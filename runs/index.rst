@@ -20,18 +20,41 @@ Run   Commit    Stage reached       Lanes       WNS    TNS     Hold SS/FF  Overf
 03    a9a6610   whole sign-off      5           +32.9  0       21.4 / 4.2  0         0    11,870 [3]
 04    bb71d7b   whole sign-off      5           +24.5  0       22.9 / 8.5  0         0    12,052 [3]
 05    304e407   ECO, sign-off [4]   5           +24.5  0       22.9 / 8.5  0         0    12,053 [3]
+06    969fd85   retimed [5]         5           -47.5  -8,197  - / 10.1    -         -    -
+07a   dev       global route [5]    5           -76.2  -3,824  18.9 / 5.1  -         -    -
+07b   dev       routed [5]          5           -49.2  -332    20.4 / 8.1  -         -    -
+07c   dev       routed [5]          5           -21.6  -320    25.6 / 10.1 -         -    -
+07d   dev       routed, views [5]   5           +4.2   0       25.7 / 10.1 -         -    -
+07e   dev       partial sign-off    5           +2.5   0       - / 9.1     -         -    -
+07f   dev       routed, views [5]   5           +10.3  0       23.6 / 10.2 -         -    -
+07g   dev       routed, views [5]   5           +6.4   0       22.0 / 10.1 -         -    -
+07h   dev       whole sign-off [5]  5           -1.7   -1.7    - / 7.9     0         0    12,034 [3]
+07i   dev       routed, views [5]   5           -23.0  -1,157  25.8 / -    -         -    -
+07j   dev       routed, views [5]   5           +5.0   0       21.4 / 7.0  -         -    -
+07k   2d403eb   slack sign-off [5]  5           +4.0   0       - / 4.2     -         -    -
+07l   dev       routed, views [5]   5           +4.9   0       6.1 / 3.8   -         -    -
+09    2d403eb   whole sign-off [6]  5           +4.0   0       17.9 / 4.2  0         0    12,021 [3]
 ====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
 including taps and fill. [3] the sign-off's cell_area_um2, without fill,
 decap and taps. [4] the release 1.1 ECO on the layout of run 04, with the
 whole sign-off of both ``rmm`` and ``rmm_eco`` under the release bars.
+[5] the 1.6 GHz grade at 625.0 ps, ``dev`` being the development build
+between commits 969fd85 and 2d403eb; run 08 (the ECO stage's hold repair
+on a planted miss) has no row, as it changes no design figure. [6] release
+1.2: ``rmm``, ``rmm_eco`` and ``rmm_1600`` from a clean clone under the
+release bars; the figures are those of ``rmm_1600``.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
 (the first whole sign-off run), 04_closure.rst (the sign-off of a clean
 checkout, SIGNOFF PASS), 05_eco.rst (the release 1.1 ECO and the sign-off
-of both configurations). Run 04 was built from a clean clone of its commit
+of both configurations), 06_derivation.rst (release 1.0 retimed at the
+1.6 GHz grade's clocks, by path class), 07_grade_closure.rst (the grade's
+closure runs, failed ones too), 08_eco_hold.rst (the ECO stage's hold
+repair on a planted miss) and 09_release_1_2.rst (the sign-off of the three
+configurations from a clean clone). Run 04 was built from a clean clone of its commit
 with ``make signoff SIGNOFF_FLAGS=--record``, which also wrote signoff.csv.
 The rows of ``rmm_eco`` in signoff.csv come from a whole sign-off of the
 development build of the same sources with ``--record``, and run 05 was held
