@@ -18,9 +18,11 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 
-# The speed grade's rules are left out of the make that runs in its tree.
+# The rules of the speed grade and the compact derivative are left out of
+# the make that runs in their trees.
 ifeq ($(GRADE_SUBMAKE),)
 include flow/rmm_1600/grade.mk
+include flow/rmm_1600/review.mk
 endif
 
 # The early check runs on the placed layout once the flow names it in
