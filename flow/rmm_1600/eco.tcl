@@ -35,31 +35,10 @@ set before [cell_states $block]
 global_route -start_incremental
 
 # Port clock gates whose enable still misses the margin on extracted wires
-# get a clock buffer where their registers stay within port_gate_eco_window
-# of the mean once it stands, judged with the buffer in place. The tree
-# stage judged the same on placement estimates, which run about 13% short.
-proc arrival {pin} {
-    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
-}
-proc latest_register {gate} {
-    set latest 0.0
-    foreach pin [get_fanout -from [get_pins $gate/GCLK] -endpoints_only] {
-        if {![get_property $pin is_port]} {
-            set latest [expr {max($latest, [arrival $pin])}]
-        }
-    }
-    return $latest
-}
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -clock_pins] {
-    set total [expr {$total + [arrival $pin]}]
-    incr count
-}
-set mean [expr {$total / $count}]
+# get a clock buffer. Their registers' distance from the mean arrival is
+# judged by the sign-off's port-register check, at one corner at a time.
 set dbu  [$block getDefUnits]
 set eco_gates 0
-set eco_tried 0
 foreach inst [$block getInsts] {
     if {![string match ICG*_SL [[$inst getMaster] getName]]} {
         continue
@@ -75,25 +54,13 @@ foreach inst [$block getInsts] {
     if {$buffered || [get_property [get_pins $name/ENA] slack_max] >= $eco_setup_margin} {
         continue
     }
-    incr eco_tried
+    incr eco_gates
     lassign [$inst getLocation] x y
-    set buffer [insert_buffer -buffer_cell $port_gate_eco_buffer -load_pins [get_pins $name/CLK] \
+    insert_buffer -buffer_cell $port_gate_eco_buffer -load_pins [get_pins $name/CLK] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name port_gate_eco_clock_$eco_tried -net_name port_gate_eco_clock_$eco_tried]
-    if {[latest_register $name] > $mean + $port_gate_eco_window} {
-        set buffer [$block findInst [get_full_name $buffer]]
-        set input  [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm Y] getNet]
-        set gate_clock [$inst findITerm CLK]
-        $gate_clock disconnect
-        $gate_clock connect $input
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-    } else {
-        incr eco_gates
-    }
+        -buffer_name port_gate_eco_clock_$eco_gates -net_name port_gate_eco_clock_$eco_gates
 }
-puts [format "%-24s %10d of %d short of the margin, mean %.1f ps" "port gates buffered" $eco_gates $eco_tried $mean]
+puts [format "%-24s %10d short of the margin" "port gates buffered" $eco_gates]
 
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin -hold_missed_only

@@ -31,10 +31,8 @@ set port_gate_window    15.0          ;# ps
 
 
 # The ECO stage gives port clock gates that still miss the setup margin a
-# buffer of this cell where their registers stay within this window of the
-# mean on extracted wires, against the sign-off's 31.25 ps.
+# buffer of this cell.
 set port_gate_eco_buffer BUFx4_ASAP7_75t_SL
-set port_gate_eco_window 24.0         ;# ps
 
 # Hold margins. The map input's hold padding at FF costs its setup at SS
 # about 1.5 times over, so the grade keeps 5 ps in hand where the release
