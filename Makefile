@@ -24,6 +24,7 @@ ifeq ($(GRADE_SUBMAKE),)
 include flow/rmm_1600/grade.mk
 include flow/rmm_1600/review.mk
 include tests/xstate_ready/xstate_ready.mk
+include flow/rmm_compact/compact.mk
 endif
 
 # The early check runs on the placed layout once the flow names it in
