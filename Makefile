@@ -67,23 +67,31 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off rebuilds every stage from a clean build folder: release
-# 1.0, its ECO (release 1.1) and the 1.6 GHz grade, with the project's own
-# checks of each, and SIGNOFF_FLAGS=--record renews runs/signoff.csv with
-# their figures. The three configurations run one after the other, and any
-# one failing fails the target.
+# 1.0, its ECO (release 1.1), the 1.6 GHz grade and the compact derivative,
+# with the project's own checks of each. The grade and the derivative build
+# side by side. SIGNOFF_FLAGS=--record renews runs/signoff.csv with their
+# figures. The four configurations run one after the other, and any one
+# failing fails the target.
 SIGNOFF_FLAGS ?=
 
+.PHONY: signoff-grade signoff-compact
+
+signoff-grade: grade grade-checks gr1-proof grade-xstate-ready
+
+signoff-compact: compact compact-checks
+
 signoff:
-	rm -rf $(LAYOUT_DIR) $(ECO_DIR) $(GRADE_DIR) $(GRADE_SRC)
+	rm -rf $(LAYOUT_DIR) $(ECO_DIR) $(GRADE_DIR) $(GRADE_SRC) $(COMPACT_DIR)
 	$(MAKE) synth
 	$(MAKE) final gds handoff layout-check density clock-report-final route-check layout-picture
 	$(MAKE) equiv-final
 	$(MAKE) own-tests
 	$(MAKE) eco-equiv
 	$(MAKE) eco-own-tests
-	$(MAKE) grade grade-checks
+	$(MAKE) -j2 --output-sync=target signoff-grade signoff-compact
 	status=0; \
 	signoff run signoff/rmm.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_1600.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rmm_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -43,6 +43,20 @@ grade_steps() {
     step grade_equivalence "" make grade-equiv
     step grade_own_tests "^[0-9]+ passed, 0 failed" make grade-own-tests
     step grade_cases "" make path-classes-cases compare-pins-cases
+    step grade_review "" make gr1-proof-cases grade-xstate-ready eco-xstate-ready xstate-ready-cases
+}
+
+# The compact derivative: its function, its flow through detailed routing
+# and the views, its early check, its equivalence proof and its own checks,
+# beside the grade's.
+compact_steps() {
+    step compact_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
+        signoff run signoff/rmm_compact.toml --only lock,design,bench --out build/signoff/ci_compact_function
+    step compact_layout "PIN PLAN PASS" make compact-final compact-checks
+    step compact_early "^SIGNOFF PARTIAL" make compact-early
+    step compact_equivalence "" make compact-equiv
+    step compact_own_tests "^[0-9]+ passed, 0 failed" make compact-own-tests
+    step compact_cases "" make pin-plan-cases
 }
 
 # ----------------------------------------------------------------------------
@@ -68,6 +82,8 @@ step stitch "" make build/rmm/3_2_stitch.def
 
 grade_steps &
 grade_job=$!
+compact_steps &
+compact_job=$!
 step layout "" make final handoff
 step route_check "ROUTE CHECK PASS" make route-check
 step layout_check "" make layout-check density clock-report-final layout-check-fault vt-mix-cases readback-cases excerpts-cases
@@ -82,6 +98,7 @@ step eco_layout "" make eco-views
 step eco_equivalence "" make eco-equiv
 
 wait "$grade_job"
+wait "$compact_job"
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")

@@ -99,3 +99,23 @@ pin-plan-cases:
 	python3 scripts/check_pin_plan.py --reference $(PIN_PLAN_CASES)/reference.def --layout $(PIN_PLAN_CASES)/off_place.def; test $$? -eq 1
 	python3 scripts/check_pin_plan.py --reference $(PIN_PLAN_CASES)/reference.def --layout $(PIN_PLAN_CASES)/no_pins.def; test $$? -eq 2
 	@echo "pin-plan-cases: each bad input failed as it should"
+
+# ----------------------------------------------------------------------------
+# Derivation
+# ----------------------------------------------------------------------------
+# Cell density by region at placement and global-route demand by region and
+# layer, of release 1.0 and of the derivative's trial, side by side.
+COMPACT_DERIVE = $(COMPACT_DIR).derive
+
+.PHONY: compact-derivation
+
+compact-derivation: density $(LAYOUT_DIR)/5_1_grt.odb compact-global-route
+	mkdir -p $(COMPACT_DERIVE)/release $(COMPACT_DERIVE)/compact
+	cp $(LAYOUT_REPORTS)/region_density.rpt $(COMPACT_DERIVE)/release/
+	cp $(COMPACT_LAYOUT)/reports/region_density.rpt $(COMPACT_DERIVE)/compact/
+	$(LAYOUT_ENV) REPORTS_DIR=$(COMPACT_DERIVE)/release ROUTE_STAGE=5_1_grt $(PNR) scripts/route_demand.tcl \
+	    > $(COMPACT_DERIVE)/release/route_demand.log 2>&1 || { tail -20 $(COMPACT_DERIVE)/release/route_demand.log; exit 1; }
+	(cd $(COMPACT_DIR) && $(COMPACT_LAYOUT_ENV) REPORTS_DIR=$(abspath $(COMPACT_DERIVE))/compact ROUTE_STAGE=5_1_grt \
+	    $(PNR) scripts/route_demand.tcl) > $(COMPACT_DERIVE)/compact/route_demand.log 2>&1 \
+	    || { tail -20 $(COMPACT_DERIVE)/compact/route_demand.log; exit 1; }
+	cat $(COMPACT_DERIVE)/release/route_demand_5_1_grt.rpt $(COMPACT_DERIVE)/compact/route_demand_5_1_grt.rpt
