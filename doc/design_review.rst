@@ -11,7 +11,9 @@ were found after release 1.0, RF-6 in the AXI4-Lite reset of the RTL and the
 others in the README and the run records. SG-1 to SG-4 were found in the
 plan of the 1.6 GHz speed grade before its first run, and RF-9 and RF-10
 in the records and the ECO flow of release 1.1. GR-1 is the grade's one
-RTL change, reviewed by an engineer other than its author. The
+RTL change, reviewed by an engineer other than its author. CO-1 to CO-4
+were found in the plan of the compact outline before its first run, and
+RF-11 to RF-14 in the records, proofs and scripts of release 1.2. The
 table below gives each fault with its failing case, its severity, the fix and
 the test or run that covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -310,9 +312,10 @@ is named by its plusarg.
        unknown ready.
      - A register-matched proof of the patched module against release 1.1
        with five lanes (535 of 535 points, 537 with the gate cell's latch
-       model), which failed on four planted faults; the locked bench, the
-       latency check and the four-state run on the grade's RTL, with logs
-       equal to release 1.1's
+       model), which failed on four planted faults, now ``make gr1-proof``
+       and ``make gr1-proof-cases`` (RF-12); the locked bench, the latency
+       check and the four-state run on the grade's RTL, with logs equal to
+       release 1.1's
    * - RF-9
      - The record of run 05 gave 58,691 and 58,671 synthesized cells for
        the patched RTL without naming who counted each.
@@ -333,3 +336,107 @@ is named by its plusarg.
        locked, 0 router violations, counted by the sign-off's frozen check
        (``cells_added`` 489, ``cells_moved`` 0); without the plant the
        stage gives the released database byte for byte
+   * - CO-1
+     - The first draft of the compact plan put the placed cells at about
+       47 % of the free area, counting the 2.16 um macro halos as free. Net
+       of halos the same cells sit at about 54 % of the compact rows, and
+       the centre channel, the most crowded region of release 1.0, keeps
+       half its rows (8,394 to 4,341 um2), where release 1.0's share of the
+       cells would stand at 104 %.
+     - serious
+     - Density is budgeted on rows net of halos, with a cell-area budget
+       for each region from release 1.0's region density report (centre
+       62 %, the rest 52 %), the placer's target at 0.68, above the
+       average, and a trial placement at the derived outline before the
+       floorplan was committed. The register slave, the reduction unit,
+       the ingress and the rotator and address logic of lanes 0, 2 and 4
+       moved out of the centre channel.
+     - runs/10_compact_derivation.rst (budget, trial density 47.0 %, 53.2 %
+       and 62.4 % in the front strip, pin channels and centre, routing
+       demand by region and layer) and the region density report of the
+       final layout in each build
+   * - CO-2
+     - The first draft listed the input hold buffers and the leaf-level
+       clock-gate copies as area to recover, which the map and detection
+       inputs' hold at FF and the stall-to-enable paths need.
+     - serious
+     - Both stay. The density budget counts on no recovery, and no step of
+       the derivative's flow removes cells.
+     - Hold at FF and the named stall and broadcast paths at SS in the
+       derivative's sign-off and flow reports (runs/11_compact_closure.rst)
+   * - CO-3
+     - Snapping the outline up allowed a core of 190.08 um, whose die of
+       56,687 um2 is over the goal, and 1.5 x 187.92 um is off the 0.432 um
+       grid.
+     - minor
+     - The core is 282.096 x 187.920 um and the die 288.576 x 192.240 um
+       (55,476 um2, 1.501:1), with pin channels of 19.264 um (14.944 um of
+       rows between halos) and a centre channel of 19.896 um between the
+       macro rows.
+     - The floorplan check against the derived outline at placement and on
+       the final layout (``outline`` and ``core``), and the sign-off's
+       ``die_area_um2`` against the 56,000 um2 limit
+   * - CO-4
+     - ``pin_order`` holds only edge and order, and the floorplan check
+       accepts any pin layer up to M7, so a west pin on M6 would pass.
+     - minor
+     - ``scripts/check_pin_plan.py`` holds M4 on the west and east edges and
+       M5 on the south edge, each pin's side and order against release
+       1.0, its place scaled with its edge within 8 tracks, the clocks at
+       the southwest corner and two tracks between pins.
+     - ``make compact-checks`` on the final layout (482 pins, largest
+       displacement 0.287 um), and ``make pin-plan-cases``, where a west
+       pin moved to M6 fails, as do two pins swapped, a pin off its place
+       and a file without pins
+   * - RF-11
+     - The ``rmm_1600`` rows of runs/signoff.csv came from a development
+       build (run 07h), not from the release run 09.
+     - minor
+     - The rows of every configuration are recorded from the build of the
+       release run of 1.3.
+     - runs/12_release_1_3.rst
+   * - RF-12
+     - The GR-1 proof that this table cites ran in a scratch folder and was
+       no committed check.
+     - minor
+     - ``make gr1-proof`` reruns it on the release 1.1 RTL and the grade's
+       patched copy, and fails unless each variant proves exactly its
+       points (535 with the clock gate as a plain clock, 537 with the gate
+       cell's latch model) and the 23 registers of both sides match by
+       name. ``make gr1-proof-cases`` fails unless each of four planted
+       faults leaves points unproven in both variants.
+     - ``make gr1-proof`` and ``make gr1-proof-cases``: the ready arms
+       swapped on ``commit_index`` (6 points unproven) and on the result
+       gate enable (2), the hold of ``m_res_tlast`` lost (1), and reset
+       dropped from the maximum gate enable (2); run in CI and in
+       ``make signoff``
+   * - RF-13
+     - In the grade an unknown ``m_res_tready`` makes the reduction unit's
+       commit and select registers unknown, where release 1.1 held them.
+     - minor
+     - The integration notes, section 9, require ``m_res_tready`` at a
+       known 0 or 1 at every rising edge of ``clk`` from the release of
+       ``rst_n`` on. Release 1.1 is not clean under an unknown ready
+       either: its registers stay known, but ``m_res_tvalid`` turns
+       unknown and no further beat is sent in the 60 cycles simulated.
+     - tests/xstate_ready: on the grade's RTL ``commit_index`` and
+       ``select_index`` turn unknown at the first edge with an unknown ready
+       while a beat waits, and on release 1.1's they stay known; with a
+       known ready from reset every commit and select register and result
+       output stays known on both. ``make xstate-ready-cases`` fails on
+       release 1.1's RTL taken for the grade's and on an unknown window in
+       the known-ready case
+   * - RF-14
+     - The grade's ECO stage judged a port clock gate's buffer by the mean
+       arrival with both corners loaded, which mixes the slow corner's late
+       arrival with the fast corner's early one.
+     - minor
+     - The check is removed from the ECO stage, which now buffers every
+       port clock gate that misses the setup margin. The sign-off's
+       port-register check, one corner at a time, is the cover. In run 09
+       the window had rejected none of the 6 gates. The tree stage's
+       window (15 ps on placement estimates) reads the same mixed mean and
+       left a clock buffer on 42 of the 191 port clock gates; it is left
+       as it is, with the sign-off's check as its cover.
+     - The sign-off's ``clocks`` check of ``rmm_1600`` in runs/12_release_1_3.rst,
+       and the grade's figures there against run 09's

@@ -300,6 +300,21 @@ both sides of the budget's reference, so an SoC that drives ``s_map_*``
 later than its 350 ps budget or earlier than 0 ps would break the grade
 first.
 
+From the release of ``rst_n`` on, ``m_res_tready`` must be driven to a
+known 0 or 1 at every rising edge of ``clk``. Its value while ``rst_n`` is
+low does not matter. The grade's RTL selects on ``m_res_tready`` last in
+the next state of the reduction unit's commit and select registers. In
+four-state simulation of that RTL, an unknown ready at an edge where
+``m_res_tvalid`` is 1 and the next result beat waits to be committed makes
+``commit_index`` and ``select_index`` unknown from that edge on, and
+``m_res_tvalid`` from the following edge. The release 1.1 RTL keeps these
+registers known in the same case, but its ``m_res_tvalid`` is unknown while
+the ready is, and it sends no further beat in the 60 cycles simulated. The
+difference lies in four-state simulation of the RTL only: the grade's
+sign-off proves its netlists equal to the release 1.1 RTL register by
+register. tests/xstate_ready shows both cases, and every commit and select
+register and result output known on both RTLs while the ready is known.
+
 The table below gives the power on the testbench's workload at TT and the
 static drop of both grades, from the sign-off of runs 04 and 09. The SRAM
 power figure of the grade is 2.78 mW a macro, 2.5 mW scaled to one read per
