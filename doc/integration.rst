@@ -334,3 +334,55 @@ Static drop, worst rail             1.26 %           1.26 %
 The grade's power is 11.5% above the 1.44 GHz block's, close to the
 11% of the clock ratio. The SoC's drop budget must allow for the grade's
 1.26% as for the block's 1.26%.
+
+10 Compact outline at 1.44 GHz
+==============================
+
+The compact derivative has the ports, registers, function, clocks, port
+budgets and supply pins of the block above in a die of 288.576 x 192.240 um
+(55,476 um2), against 308.016 x 205.200 um. The SoC places it in its
+smaller slot with the same pin plan: each pin keeps its side, its layer
+(M4 on the west and east edges, M5 on the south edge) and its order on
+that side, and its centre moves with its edge by 0.93684 on the west and
+east edges and 0.93689 on the south edge, to the nearest track, never
+less than two tracks after the pin before it. No pin moves more than
+0.287 um from its scaled place. Both clocks enter on M5 at the south edge,
+3.9 um (``clk``) and 4.9 um (``axil_clk``) from the west die edge. The
+block is fed over its M9 straps at the pitch of the release, 13 supply pins
+each for VDD and VSS against 14. The
+derivative's hand-off views are written by the same make targets into
+``build/rmm_compact/build/rmm/views``.
+
+The table below gives the derivative's port timing by interface against the
+budgets of section 6, from the views of run 11b (setup at SS, hold at FF,
+extracted parasitics of the flow).
+
+=========  =========  =========  =======  ===========  ==========
+Interface  Direction  Clock      Budget   Setup, SS    Hold, FF
+=========  =========  =========  =======  ===========  ==========
+s_det\_    input      clk        280 ps   +50.9 ps     +12.6 ps
+s_det\_    output     clk        280 ps   +148.7 ps    +56.0 ps
+s_map\_    input      clk        350 ps   +27.3 ps     +9.0 ps
+s_map\_    output     clk        350 ps   +93.6 ps     +52.0 ps
+m_res\_    input      clk        350 ps   +49.9 ps     +17.8 ps
+m_res\_    output     clk        350 ps   +54.7 ps     +41.9 ps
+s_axil\_   input      axil_clk   625 ps   +94.2 ps     +17.5 ps
+s_axil\_   output     axil_clk   625 ps   +422.4 ps    +51.2 ps
+=========  =========  =========  =======  ===========  ==========
+
+The table below gives power on the testbench's workload at TT and the
+static drop of the derivative against release 1.0, from the sign-off of
+runs 04 and 11c. Both are estimates on the kit's abstract SRAM model.
+
+==================================  ===============  ===============
+Figure                              Release 1.0      Compact
+==================================  ===============  ===============
+Total power                         178.4 mW         177.4 mW
+SRAM macros                         130.9 mW         130.9 mW
+Clock network                       13.9 mW          13.5 mW
+Leakage, included above             2.7 mW           2.7 mW
+Static drop, worst rail             1.26 %           1.61 %
+==================================  ===============  ===============
+
+The same power over a smaller grid raises the static drop, and the SoC's
+drop budget must allow for 1.61 %.

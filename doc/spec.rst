@@ -1043,3 +1043,92 @@ of the cells are SLVT; of the 15,113 flip-flops 353 are SLVT, 2,299 LVT and
 12,461 RVT. The design review items SG-1 to SG-4 and GR-1 give the cover of
 each finding of the plan. The power, the drop and every path through an
 SRAM rest on the kit's typical-only abstract SRAM model and are estimates.
+
+19 Compact outline at 1.44 GHz
+==============================
+
+The compact derivative is the block of release 1.1 for the SoC's next
+revision, which gives the engine a die of at most 56,000 um2 at 1.5:1. It
+keeps the function of release 1.1 cycle for cycle, R = 5 with its 20
+macros, the clocks, constraints and port budgets of section 13, every limit
+of the 1.44 GHz block but the die area, the pin sides, the pin layer of
+each side and the order of the pins on each side. Its locked limits are
+``signoff/rmm_compact.limits.toml`` and its sign-off configuration is
+``signoff/rmm_compact.toml`` (name ``rmm_compact``), which reads the
+release 1.1 RTL and bench as its design.
+
+19.1 Outline
+------------
+
+With the die margins of section 10.1 and rows on 2.16 um, the tallest core
+whose die stays within the goal at 1.5:1 is 187.92 um tall. The table below
+gives the outline (runs/10_compact_derivation.rst).
+
+================================  ============================  ======================
+Quantity                          Derivation                    Value
+================================  ============================  ======================
+Core                              187.92 um tall, W = 1.5 H     282.096 x 187.920 um
+Die                               W + 6.48 by H + 4.32          288.576 x 192.240 um
+Die area                          at most 56,000 um2            55,476 um2
+Utilization of the netlist        (10,445.0 + 28,089.6) / W H   72.69 %
+Front strip                       units at 60 % plus a halo     18.576 um
+Lane column                                                     52.704 um
+Pin channel, rows between halos   52.704 - 2 x 16.72            19.264 um, 14.944 um
+Centre channel                    H - 2 x 84.0                  19.920 um
+================================  ============================  ======================
+
+The macros keep the arrangement of section 10.2, placed by the same
+floorplan script from the outline. The centre channel keeps half the rows
+of release 1.0, so the register slave, the reduction unit, the ingress and
+part of the rotator and address logic stand in the front strip and the
+mouths of the pin channels. Density is budgeted on rows net of the halos:
+about 54 % on average, at most 62 % in the centre channel.
+
+19.2 Pins and clocks
+--------------------
+
+Each signal pin keeps the side, layer, shape and order of release 1.0's
+layout. Its centre is release 1.0's centre times the new edge length over
+the old, 0.93684 on the west and east edges and 0.93689 on the south edge,
+snapped to the nearest track of its layer and kept at least two tracks
+after the pin before it. The table below gives the sides.
+
+===========  ========================================  =====  =====  ==============
+Side         Ports                                     Layer  Pins   Span (um)
+===========  ========================================  =====  =====  ==============
+west         ``s_det_*``, ``s_map_*``                  M4     272    1.9 to 190.5
+east         ``m_res_*``                               M4     67     2.2 to 104.8
+south        ``s_axil_*``, resets, ``scan_*``          M5     141    5.9 to 283.7
+southwest    ``clk``, ``axil_clk``                     M5     2      3.9, 4.9
+===========  ========================================  =====  =====  ==============
+
+The west edge carries one pin per 0.69 um. Both clocks enter on M5 at the
+south edge, 3.9 and 4.9 um from the west die edge, beside the front strip.
+
+19.3 Implementation
+-------------------
+
+The derivative builds in a tree of its own, ``build/rmm_compact``, with the
+release's make files, scripts and constraints and with these differences.
+
+1. The outline and the placer's target density of 0.68 (section 19.1).
+2. The pins of release 1.0, scaled with their edges (section 19.2).
+3. Behind the clock tree, each leaf net whose slowest pin passes 55 ps at
+   SS on placement estimates is split between its buffer and a twin, since
+   the denser floor spreads the loads of one leaf net further
+   (runs/11_compact_closure.rst).
+
+The input hold buffers and the leaf-level clock-gate copies stay, and no
+step removes cells to recover area.
+
+19.4 Figures
+------------
+
+The derivative's sign-off gave +29.10 ps of setup at SS and +9.08 ps of
+hold at FF in the functional mode, 177.4 mW on the workload at TT (130.9 mW
+of it in the SRAM macros) and 1.61 % of static drop on the worst rail
+(run 11c). The clock tree's insertion delay is 326.5 ps and its skew 46.8
+ps over every sink at SS, and the clock slew at most 55.2 ps at SS, 46.1 ps
+at TT and 44.1 ps at FF. 10.2 % of the cells are SLVT. The power, the drop
+and every path through an SRAM rest on the kit's typical-only abstract SRAM
+model and are estimates.

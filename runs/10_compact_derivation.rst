@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Run 10: compact outline, derivation and trial placement
-=====================================================
+========================================================
 
 The compact derivative lays the 1.44 GHz block of release 1.1 into a die
 of at most 56,000 um2 at 1.5:1. This record derives the outline, the
@@ -52,16 +52,16 @@ density and has no strip of its own, as in release 1.0. The top macro row
 stands 0.024 um below the core edge, which leaves 19.896 um between the
 macro rows.
 
-==========================  ==============  ==============
-Region                      Release 1.0     Compact
-==========================  ==============  ==============
-Core                        301.536 x 200.880 um  282.096 x 187.920 um
-Front strip                 18.576 um       18.576 um
-Lane column                 56.592 um       52.704 um
-Pin channel                 23.152 um       19.264 um
-Pin channel between halos   18.832 um       14.944 um
-Centre channel              32.880 um       19.920 um
-==========================  ==============  ==============
+==========================  ======================  ======================
+Region                      Release 1.0             Compact
+==========================  ======================  ======================
+Core                        301.536 x 200.880 um    282.096 x 187.920 um
+Front strip                 18.576 um               18.576 um
+Lane column                 56.592 um               52.704 um
+Pin channel                 23.152 um               19.264 um
+Pin channel between halos   18.832 um               14.944 um
+Centre channel              32.880 um               19.920 um
+==========================  ======================  ======================
 
 The pin channels keep 14.94 um of rows between the halos of 2.16 um,
 above the 14 um rule, and the front strip could grow by 4.3 um before they
