@@ -11,30 +11,34 @@ SS with 5 % OCV (hold also at FF), overflow is global-routing overflow on
 real capacity, DRC counts router violations, and area is standard-cell area
 in the layout.
 
-====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
-Run   Commit    Stage reached       Lanes       WNS    TNS     Hold SS/FF  Overflow  DRC  Area (um2)
-====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
-01    d19f75f   placement (trial)   4           +1.4   0       -4.6 / -    -         -    8,615 [1]
-01    d19f75f   placement           5           -1.4   -1.4    -4.6 / -    -         -    10,438 [1]
-02    626a23b   routed, views       5           +24.8  0       22.3 / 6.5  0         0    40,208 [2]
-03    a9a6610   whole sign-off      5           +32.9  0       21.4 / 4.2  0         0    11,870 [3]
-04    bb71d7b   whole sign-off      5           +24.5  0       22.9 / 8.5  0         0    12,052 [3]
-05    304e407   ECO, sign-off [4]   5           +24.5  0       22.9 / 8.5  0         0    12,053 [3]
-06    969fd85   retimed [5]         5           -47.5  -8,197  - / 10.1    -         -    -
-07a   dev       global route [5]    5           -76.2  -3,824  18.9 / 5.1  -         -    -
-07b   dev       routed [5]          5           -49.2  -332    20.4 / 8.1  -         -    -
-07c   dev       routed [5]          5           -21.6  -320    25.6 / 10.1 -         -    -
-07d   dev       routed, views [5]   5           +4.2   0       25.7 / 10.1 -         -    -
-07e   dev       partial sign-off    5           +2.5   0       - / 9.1     -         -    -
-07f   dev       routed, views [5]   5           +10.3  0       23.6 / 10.2 -         -    -
-07g   dev       routed, views [5]   5           +6.4   0       22.0 / 10.1 -         -    -
-07h   dev       whole sign-off [5]  5           -1.7   -1.7    - / 7.9     0         0    12,034 [3]
-07i   dev       routed, views [5]   5           -23.0  -1,157  25.8 / -    -         -    -
-07j   dev       routed, views [5]   5           +5.0   0       21.4 / 7.0  -         -    -
-07k   2d403eb   slack sign-off [5]  5           +4.0   0       - / 4.2     -         -    -
-07l   dev       routed, views [5]   5           +4.9   0       6.1 / 3.8   -         -    -
-09    2d403eb   whole sign-off [6]  5           +4.0   0       17.9 / 4.2  0         0    12,021 [3]
-====  ========  ==================  ==========  =====  ======  ==========  ========  ===  ==========
+====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
+Run   Commit   Stage reached       Lanes  WNS    TNS     Hold SS/FF   Overflow  DRC   Area (um2)
+====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
+01    d19f75f  placement (trial)   4      +1.4   0       -4.6 / -     -         -     8,615 [1]
+01    d19f75f  placement           5      -1.4   -1.4    -4.6 / -     -         -     10,438 [1]
+02    626a23b  routed, views       5      +24.8  0       22.3 / 6.5   0         0     40,208 [2]
+03    a9a6610  whole sign-off      5      +32.9  0       21.4 / 4.2   0         0     11,870 [3]
+04    bb71d7b  whole sign-off      5      +24.5  0       22.9 / 8.5   0         0     12,052 [3]
+05    304e407  ECO, sign-off [4]   5      +24.5  0       22.9 / 8.5   0         0     12,053 [3]
+06    969fd85  retimed [5]         5      -47.5  -8,197  - / 10.1     -         -     -
+07a   dev      global route [5]    5      -76.2  -3,824  18.9 / 5.1   -         -     -
+07b   dev      routed [5]          5      -49.2  -332    20.4 / 8.1   -         -     -
+07c   dev      routed [5]          5      -21.6  -320    25.6 / 10.1  -         -     -
+07d   dev      routed, views [5]   5      +4.2   0       25.7 / 10.1  -         -     -
+07e   dev      partial sign-off    5      +2.5   0       - / 9.1      -         -     -
+07f   dev      routed, views [5]   5      +10.3  0       23.6 / 10.2  -         -     -
+07g   dev      routed, views [5]   5      +6.4   0       22.0 / 10.1  -         -     -
+07h   dev      whole sign-off [5]  5      -1.7   -1.7    - / 7.9      0         0     12,034 [3]
+07i   dev      routed, views [5]   5      -23.0  -1,157  25.8 / -     -         -     -
+07j   dev      routed, views [5]   5      +5.0   0       21.4 / 7.0   -         -     -
+07k   2d403eb  slack sign-off [5]  5      +4.0   0       - / 4.2      -         -     -
+07l   dev      routed, views [5]   5      +4.9   0       6.1 / 3.8    -         -     -
+09    2d403eb  whole sign-off [6]  5      +4.0   0       17.9 / 4.2   0         0     12,021 [3]
+10    f8099ac  global route [7]    5      +14.8  0       21.7 / 10.1  8 [8]     -     -
+11a   dev      routed, views [7]   5      +28.4  0       22.6 / 10.1  -         0     -
+11b   f8099ac  routed, views [7]   5      +27.3  0       22.2 / 9.1   -         0     -
+11c   f705506  whole sign-off [7]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
+====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
 including taps and fill. [3] the sign-off's cell_area_um2, without fill,
@@ -44,7 +48,11 @@ whole sign-off of both ``rmm`` and ``rmm_eco`` under the release bars.
 between commits 969fd85 and 2d403eb; run 08 (the ECO stage's hold repair
 on a planted miss) has no row, as it changes no design figure. [6] release
 1.2: ``rmm``, ``rmm_eco`` and ``rmm_1600`` from a clean clone under the
-release bars; the figures are those of ``rmm_1600``.
+release bars; the figures are those of ``rmm_1600``. [7] the compact
+derivative at 694.4 ps, ``dev`` being the development build before commit
+f8099ac; run 11c is the development build of commit f705506, whose layout
+equals run 11b's. [8] tracks over capacity after global routing, all at
+the south edge beside lane 0's bottom-right macro.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
@@ -54,6 +62,10 @@ of both configurations), 06_derivation.rst (release 1.0 retimed at the
 1.6 GHz grade's clocks, by path class), 07_grade_closure.rst (the grade's
 closure runs, failed ones too), 08_eco_hold.rst (the ECO stage's hold
 repair on a planted miss) and 09_release_1_2.rst (the sign-off of the three
+configurations from a clean clone), 10_compact_derivation.rst (the compact
+outline derived from the goal, with region budgets, routing demand and the
+trial placement), 11_compact_closure.rst (the derivative's routing, leaf
+split and whole sign-off) and 12_release_1_3.rst (the sign-off of the four
 configurations from a clean clone). Run 04 was built from a clean clone of its commit
 with ``make signoff SIGNOFF_FLAGS=--record``, which also wrote signoff.csv.
 The rows of ``rmm_eco`` in signoff.csv come from a whole sign-off of the
