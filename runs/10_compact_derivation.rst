@@ -131,7 +131,10 @@ than half their tracks in every region.
 ==================================
 
 The trial placement at the derived outline gave the region densities
-below. The committed floorplan is the trial's.
+below. The committed floorplan is the trial's: release 1.0's arrangement
+with its halos of 2.16 um and its macro orientations. Neither rotated
+macros nor a third macro row was tried, since the trial met the budget
+and its global route left overflow only beside one macro.
 
 ============  ==========  ==========  ========
 Region        Rows (um2)  Cells       Density
