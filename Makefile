@@ -69,7 +69,8 @@ ci:
 # The whole sign-off rebuilds every stage from a clean build folder: release
 # 1.0, its ECO (release 1.1), the 1.6 GHz grade and the compact derivative,
 # with the project's own checks of each. The grade and the derivative build
-# side by side. SIGNOFF_FLAGS=--record renews runs/signoff.csv with their
+# side by side, each make serial in its own process, with a log of its own.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with their
 # figures. The four configurations run one after the other, and any one
 # failing fails the target.
 SIGNOFF_FLAGS ?=
@@ -88,7 +89,12 @@ signoff:
 	$(MAKE) own-tests
 	$(MAKE) eco-equiv
 	$(MAKE) eco-own-tests
-	$(MAKE) -j2 --output-sync=target signoff-grade signoff-compact
+	$(MAKE) signoff-grade > build/signoff_grade.log 2>&1 & grade_job=$$!; \
+	$(MAKE) signoff-compact > build/signoff_compact.log 2>&1; compact_status=$$?; \
+	wait $$grade_job; grade_status=$$?; \
+	cat build/signoff_grade.log build/signoff_compact.log; \
+	echo "grade build exit $$grade_status, compact build exit $$compact_status"; \
+	test $$grade_status -eq 0 && test $$compact_status -eq 0
 	status=0; \
 	signoff run signoff/rmm.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_eco.toml $(SIGNOFF_FLAGS) || status=1; \
