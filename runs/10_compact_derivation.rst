@@ -144,6 +144,12 @@ Pin channels  12,521.0    6,662.2     53.2 %
 Centre        4,340.5     2,707.9     62.4 %
 ============  ==========  ==========  ========
 
+The picture below shows the trial placement (``scripts/layout_picture.py``
+on the placed layout), in the style of the release's picture.
+
+.. image:: trial_compact.png
+   :width: 640
+
 The densest single regions are lane 0's share of the centre (68.0 %) and
 lane 2's (66.6 %), and the sparsest is lane 4's bottom pin channel
 (31.5 %). The units that left the centre channel are the register slave
