@@ -354,8 +354,8 @@ derivative's hand-off views are written by the same make targets into
 ``build/rmm_compact/build/rmm/views``.
 
 The table below gives the derivative's port timing by interface against the
-budgets of section 6, from the views of run 11b (setup at SS, hold at FF,
-extracted parasitics of the flow).
+budgets of section 6, from the views of run 12, equal to run 11b's (setup
+at SS, hold at FF, extracted parasitics of the flow).
 
 =========  =========  =========  =======  ===========  ==========
 Interface  Direction  Clock      Budget   Setup, SS    Hold, FF
@@ -372,7 +372,7 @@ s_axil\_   output     axil_clk   625 ps   +422.4 ps    +51.2 ps
 
 The table below gives power on the testbench's workload at TT and the
 static drop of the derivative against release 1.0, from the sign-off of
-runs 04 and 11c. Both are estimates on the kit's abstract SRAM model.
+runs 04 and 12. Both are estimates on the kit's abstract SRAM model.
 
 ==================================  ===============  ===============
 Figure                              Release 1.0      Compact

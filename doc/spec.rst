@@ -1127,7 +1127,7 @@ step removes cells to recover area.
 The derivative's sign-off gave +29.10 ps of setup at SS and +9.08 ps of
 hold at FF in the functional mode, 177.4 mW on the workload at TT (130.9 mW
 of it in the SRAM macros) and 1.61 % of static drop on the worst rail
-(run 11c). The clock tree's insertion delay is 326.5 ps and its skew 46.8
+(run 12, equal to run 11c). The clock tree's insertion delay is 326.5 ps and its skew 46.8
 ps over every sink at SS, and the clock slew at most 55.2 ps at SS, 46.1 ps
 at TT and 44.1 ps at FF. 10.2 % of the cells are SLVT. The power, the drop
 and every path through an SRAM rest on the kit's typical-only abstract SRAM

@@ -38,6 +38,7 @@ Run   Commit   Stage reached       Lanes  WNS    TNS     Hold SS/FF   Overflow  
 11a   dev      routed, views [7]   5      +28.4  0       22.6 / 10.1  -         0     -
 11b   f8099ac  routed, views [7]   5      +27.3  0       22.2 / 9.1   -         0     -
 11c   f705506  whole sign-off [7]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
+12    443501f  whole sign-off [9]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
 ====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
@@ -52,7 +53,9 @@ release bars; the figures are those of ``rmm_1600``. [7] the compact
 derivative at 694.4 ps, ``dev`` being the development build before commit
 f8099ac; run 11c is the development build of commit f705506, whose layout
 equals run 11b's. [8] tracks over capacity after global routing, all at
-the south edge beside lane 0's bottom-right macro.
+the south edge beside lane 0's bottom-right macro. [9] release 1.3:
+``rmm``, ``rmm_eco``, ``rmm_1600`` and ``rmm_compact`` from a clean clone
+under the release bars; the figures are those of ``rmm_compact``.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
