@@ -394,7 +394,7 @@ is named by its plusarg.
      - minor
      - The rows of every configuration are recorded from the build of the
        release run of 1.3.
-     - runs/12_release_1_3.rst
+     - runs/13_release_record.rst
    * - RF-12
      - The GR-1 proof that this table cites ran in a scratch folder and was
        no committed check.

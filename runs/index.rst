@@ -39,6 +39,7 @@ Run   Commit   Stage reached       Lanes  WNS    TNS     Hold SS/FF   Overflow  
 11b   f8099ac  routed, views [7]   5      +27.3  0       22.2 / 9.1   -         0     -
 11c   f705506  whole sign-off [7]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
 12    443501f  whole sign-off [9]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
+13    bbb10ac  whole sign-off [9]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
 ====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
@@ -64,16 +65,22 @@ checkout, SIGNOFF PASS), 05_eco.rst (the release 1.1 ECO and the sign-off
 of both configurations), 06_derivation.rst (release 1.0 retimed at the
 1.6 GHz grade's clocks, by path class), 07_grade_closure.rst (the grade's
 closure runs, failed ones too), 08_eco_hold.rst (the ECO stage's hold
-repair on a planted miss) and 09_release_1_2.rst (the sign-off of the three
+repair on a planted miss), 09_release_1_2.rst (the sign-off of the three
 configurations from a clean clone), 10_compact_derivation.rst (the compact
 outline derived from the goal, with region budgets, routing demand and the
 trial placement), 11_compact_closure.rst (the derivative's routing, leaf
-split and whole sign-off) and 12_release_1_3.rst (the sign-off of the four
-configurations from a clean clone). Run 04 was built from a clean clone of its commit
-with ``make signoff SIGNOFF_FLAGS=--record``, which also wrote signoff.csv.
-The rows of ``rmm_eco`` in signoff.csv come from a whole sign-off of the
-development build of the same sources with ``--record``, and run 05 was held
-to them.
+split and whole sign-off), 12_release_1_3.rst (the sign-off of the four
+configurations from a clean clone) and 13_release_record.rst (the release
+run repeated, and the rows of signoff.csv recorded from its build).
+
+Every row of signoff.csv, for each of the four configurations, comes from
+the build of run 13 by ``signoff run --record`` with the sign-off's checks
+of bench, size, placement, routing, power, slack, constraints and
+exceptions, since ``--record`` does not combine with the release bars.
+Before release 1.3, the rows of ``rmm`` came from run 04 (``make signoff
+SIGNOFF_FLAGS=--record``), those of ``rmm_eco`` from a development build of
+the sources of run 05, those of ``rmm_1600`` from run 07h and those of
+``rmm_compact`` from run 11c.
 
 The files in excerpts/ are copied from run 04. Those of the sign-off come
 from ``make excerpts`` (scripts/signoff_excerpts.py), the timing and Vt mix

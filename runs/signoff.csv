@@ -15,18 +15,18 @@ rmm,timed_endpoints,67542
 rmm,wire_length_um,682246
 rmm_1600,bench_stall_pct,73.08
 rmm_1600,bench_throughput_pct,100
-rmm_1600,cell_area_um2,12033.9
+rmm_1600,cell_area_um2,12021.3
 rmm_1600,core_area_um2,60572.6
 rmm_1600,die_area_um2,63204.9
 rmm_1600,excepted_endpoints,0
 rmm_1600,exceptions,2
-rmm_1600,hold_slack_ns,0.007921
+rmm_1600,hold_slack_ns,0.004191
 rmm_1600,period_ns,0.625
-rmm_1600,power_mw,199.243
-rmm_1600,setup_slack_ns,-0.001699
+rmm_1600,power_mw,198.917
+rmm_1600,setup_slack_ns,0.003972
 rmm_1600,synth_cells,58903
 rmm_1600,timed_endpoints,68002
-rmm_1600,wire_length_um,694562
+rmm_1600,wire_length_um,693676
 rmm_compact,bench_stall_pct,73.08
 rmm_compact,bench_throughput_pct,100
 rmm_compact,cell_area_um2,12026.1
