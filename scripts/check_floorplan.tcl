@@ -365,10 +365,24 @@ proc source_port {net} {
     }
 }
 
-set scan_flops {}
+# Spare flops stand apart from the chains, with their scan pins tied.
+if {![info exists spare_flop_pattern]} {
+    set spare_flop_pattern ""
+}
+proc spare_flop {inst} {
+    global spare_flop_pattern
+    expr {$spare_flop_pattern ne "" && [string match $spare_flop_pattern [$inst getName]]}
+}
+
+set scan_flops  {}
+set spare_flops 0
 foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        dict set scan_flops [$inst getName] 0
+        if {[spare_flop $inst]} {
+            incr spare_flops
+        } else {
+            dict set scan_flops [$inst getName] 0
+        }
     }
 }
 # Repair may put buffers on the chain, so a link is followed through them.
@@ -419,6 +433,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             break
         }
         set next [lindex $inputs 0]
+        if {![dict exists $scan_flops [$next getName]]} {
+            lappend scan_problems "chain $chain reaches spare flop [$next getName]"
+            break
+        }
         if {[dict get $scan_flops [$next getName]]} {
             lappend scan_problems "chain $chain meets [$next getName] again"
             break
@@ -447,14 +465,24 @@ if {[llength $clock_sizes] && [tcl::mathfunc::max {*}$clock_sizes] - [tcl::mathf
 if {$missing} {
     lappend scan_problems "$missing scan flops on no chain"
 }
+set spare_note [expr {$spare_flops ? ", $spare_flops spare flops apart" : ""}]
 verdict scan_chains [expr {![llength $scan_problems]}] \
-    [expr {[llength $scan_problems] ? [lindex $scan_problems 0] : "$scan_chain_count chains of $chain_sizes flops"}]
+    [expr {[llength $scan_problems] ? [lindex $scan_problems 0] : "$scan_chain_count chains of $chain_sizes flops$spare_note"}]
 
 set enable_port 0
 set enable_other 0
+set enable_spare 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [spare_flop $inst]} {
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne "NULL" && [source_port $net] ne $scan_enable_port} {
+            incr enable_spare
+        } else {
+            incr enable_other
+        }
+        continue
+    } elseif {[string match SDFH* $master]} {
         set pin SE
     } elseif {[string match ICG* $master]} {
         set pin SE
@@ -468,7 +496,8 @@ foreach inst $cells {
         incr enable_other
     }
 }
-verdict scan_enable [expr {$enable_other == 0}] "$enable_port enable pins reached from $scan_enable_port, $enable_other from elsewhere"
+set spare_note [expr {$spare_flops ? ", $enable_spare spare flops tied off it" : ""}]
+verdict scan_enable [expr {$enable_other == 0}] "$enable_port enable pins reached from $scan_enable_port, $enable_other from elsewhere$spare_note"
 
 # ----------------------------------------------------------------------------
 # Verdict

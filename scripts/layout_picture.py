@@ -37,6 +37,14 @@ INTERFACE_COLOURS = [
 ]
 MACRO_COLOUR = 0x9a9a9a
 STRAP_COLOUR = 0xc09a3a
+SPARE_COLOUR = 0xffb000
+USED_COLOUR  = 0xe00000
+ROUTE_COLOUR = 0x000000
+
+# Spare cells are too small to see at this scale, so each group is drawn as
+# a square marker at its centre.
+SPARE_NAME   = re.compile(r"^spare_(\d+)_\w+$")
+SPARE_MARKER = 2400
 
 FRONT_UNITS = ("ingress.", "gate.", "registers.", "stall.")
 UNCOUNTED_CLASSES = ("CORE SPACER", "CORE WELLTAP")
@@ -78,13 +86,16 @@ def interface_of(name):
 # ----------------------------------------------------------------------------
 # Only the sections that the picture needs are read: the die, the
 # components, the pins and the supply stripes.
-def read_def(path):
+def read_def(path, marked_nets=()):
     die = None
     components = []
     pins = []
     stripes = []
+    wires = []
     section = None
     pin = None
+    net = None
+    layer_name = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -93,7 +104,7 @@ def read_def(path):
             if words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 die = (numbers[0], numbers[1], numbers[2], numbers[3])
-            elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -120,9 +131,31 @@ def read_def(path):
                     x1 = x0 if x1 == "*" else x1
                     y1 = y0 if y1 == "*" else y1
                     stripes.append((layer, int(width), int(x0), int(y0), int(x1), int(y1)))
+            elif section == "NETS" and marked_nets:
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                if net in marked_nets:
+                    wires.extend(segments(line))
     if die is None or not components:
         sys.exit(f"layout_picture: {path} has no die area or no components")
-    return die, components, pins, stripes
+    return die, components, pins, stripes, wires
+
+
+# Straight wire pieces of a routing line, '*' taking the previous value
+def segments(line):
+    found = []
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", line)[1:]:
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece)
+        previous = None
+        for x, y in points:
+            if previous is None:
+                point = (int(x), int(y))
+            else:
+                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            if previous is not None and point != previous:
+                found.append((previous, point))
+            previous = point
+    return found
 
 
 # ----------------------------------------------------------------------------
@@ -154,13 +187,25 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--used", help="file of spare cells that an ECO takes")
+    parser.add_argument("--nets", help="file of nets that an ECO reroutes")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
+    def names(path):
+        if not path:
+            return set()
+        with open(path) as handle:
+            return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+    used = names(options.used)
+    marked_nets = names(options.nets)
     masters = {}
     for path in options.lef:
         read_lef(path, masters)
-    die, components, pins, stripes = read_def(options.layout)
+    die, components, pins, stripes, wires = read_def(options.layout, marked_nets)
+    if marked_nets and not wires:
+        sys.exit(f"layout_picture: none of the nets in {options.nets} has wiring")
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -183,10 +228,14 @@ def main():
         layer(name, colour, 0)
     layer("M8", STRAP_COLOUR, 0)
     layer("M9", STRAP_COLOUR, 0)
+    layer("spare", SPARE_COLOUR, 0, 0x000000)
+    layer("used", USED_COLOUR, 0, 0x000000)
+    layer("route", ROUTE_COLOUR, 0)
     layer("die", 0x000000, 1)
     layer("legend", 0x000000, 0)
 
     lane_spans = {}
+    groups = {}
     for name, master, x, y, orient in components:
         if master not in masters:
             sys.exit(f"layout_picture: master {master} is in no LEF given")
@@ -194,6 +243,12 @@ def main():
         if kind.startswith(UNCOUNTED_CLASSES):
             continue
         box = cell_box(x, y, orient, round(width * 1000), round(height * 1000))
+        spare = SPARE_NAME.match(name)
+        if spare:
+            group = groups.setdefault(spare.group(1), [box.center().x, box.center().y, 1, False])
+            group[0:3] = [group[0] + box.center().x, group[1] + box.center().y, group[2] + 1]
+            group[3] = group[3] or name in used
+            continue
         target = "macro" if kind.startswith("BLOCK") else unit_of(name)
         top.shapes(layers[target]).insert(box)
         if target == "macro":
@@ -205,6 +260,14 @@ def main():
     for layer_name, _, x0, y0, x1, y1 in stripes:
         path = db.Path([db.Point(x0, y0), db.Point(x1, y1)], hairline)
         top.shapes(layers[layer_name]).insert(path)
+
+    for x, y, count, taken in groups.values():
+        size = SPARE_MARKER * (2 if taken else 1)
+        centre = db.Point(round(x / count), round(y / count))
+        box = db.Box(centre.x - size // 2, centre.y - size // 2, centre.x + size // 2, centre.y + size // 2)
+        top.shapes(layers["used" if taken else "spare"]).insert(box)
+    for start, end in wires:
+        top.shapes(layers["route"]).insert(db.Path([db.Point(*start), db.Point(*end)], 600))
 
     marker = 4000
     for pin in pins:
@@ -228,6 +291,12 @@ def main():
                ("other", "clock, repair"), ("macro", "SRAM"), ("M9", "M8/M9 straps"),
                ("s_det_", "s_det_"), ("s_map_", "s_map_"), ("m_res_", "m_res_"),
                ("s_axil_", "s_axil_"), ("scan_", "scan_"), ("clock", "clocks"), ("reset", "resets")]
+    if groups:
+        entries.append(("spare", "spare groups"))
+    if used:
+        entries.append(("used", "spares taken"))
+    if wires:
+        entries.append(("route", "rerouted nets"))
     columns = 5
     column_width = (die[2] - die[0]) // columns
     swatch = 5000
@@ -258,7 +327,8 @@ def main():
     view.max_hier()
 
     margin = 6000
-    frame = db.DBox(layout.dbu * (die[0] - margin), layout.dbu * (die[1] - 50000),
+    rows = (len(entries) + columns - 1) // columns
+    frame = db.DBox(layout.dbu * (die[0] - margin), layout.dbu * (die[1] - 17000 - rows * 11000),
                     layout.dbu * (die[2] + margin), layout.dbu * (die[3] + 11000))
     height = round(options.width * frame.height() / frame.width())
     view.save_image_with_options(options.output, options.width, height, 0, 0, 0, frame, False)

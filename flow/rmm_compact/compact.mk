@@ -66,7 +66,9 @@ compact: compact-final compact-equiv compact-own-tests
 # clock trees in the shift mode at each corner, the floorplan check on the
 # final layout, and the pin plan against release 1.0's layout after scan
 # stitching (side, layer of the side, order and scaled position of every
-# pin). Each fails make where a limit is missed.
+# pin), and the spare groups (kinds by region, distance from every cell,
+# no functional pin, flops off the chains). Each fails make where a limit is
+# missed.
 COMPACT_CHECKS     = $(COMPACT_LAYOUT)/reports/shift
 COMPACT_LAYOUT_ENV = RESULTS_DIR=build/rmm NUM_CORES=$(COMPACT_THREADS)
 
@@ -87,6 +89,24 @@ compact-checks: compact-final
 	cat $(COMPACT_LAYOUT)/reports/final/floorplan_check.rpt
 	python3 scripts/check_pin_plan.py --reference $(LAYOUT_DIR)/3_2_stitch.def --layout $(COMPACT_LAYOUT)/6_final.def \
 	    --report $(COMPACT_LAYOUT)/reports/pin_plan.rpt
+	python3 scripts/check_spares.py --layout $(COMPACT_LAYOUT)/6_final.def --lef $(CELL_LEFS) \
+	    --chains $(COMPACT_LAYOUT)/reports/scan_chains.rpt --report $(COMPACT_LAYOUT)/reports/spares.rpt
+
+# The spare check must fail on a spare output that drives a functional net,
+# on a spare flop in a chain, on a cell too far from every group and on a
+# file without nets.
+SPARE_CASES = tests/cases/spares
+SPARE_CHECK = python3 scripts/check_spares.py --lef $(CELL_LEFS) --chains $(SPARE_CASES)/chains.rpt
+
+.PHONY: spare-cases
+
+spare-cases:
+	$(SPARE_CHECK) --layout $(SPARE_CASES)/good.def
+	$(SPARE_CHECK) --layout $(SPARE_CASES)/output_driven.def; test $$? -eq 1
+	$(SPARE_CHECK) --layout $(SPARE_CASES)/chained_flop.def; test $$? -eq 1
+	$(SPARE_CHECK) --layout $(SPARE_CASES)/far_cell.def; test $$? -eq 1
+	$(SPARE_CHECK) --layout $(SPARE_CASES)/no_nets.def; test $$? -eq 2
+	@echo "spare-cases: each bad input failed as it should"
 
 # The pin plan check must fail on a west pin moved to M6, on two pins of a
 # side swapped, on a pin off its scaled place and on a file without pins.

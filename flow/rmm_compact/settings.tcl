@@ -37,3 +37,21 @@ set place_density       0.68
 # whose slowest pin passes this slew at SS on placement estimates are split
 # between two buffers, for the 60 ps limit at every corner.
 set clock_split_slew    55.0          ;# ps
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# About 2 % of the cell area in groups of twelve, on a grid over the rows
+# net of halos. A pitch of 10.4 um leaves every cell within about 9 um of a
+# group; regions at the tight density after global placement get 12.5 um.
+set spare_pitch         10.4          ;# um
+set spare_pitch_tight   12.5          ;# um
+set spare_tight_density 0.62
+set spare_clock_port    clk
+set spare_flop_pattern  spare_*_flop
+set spare_rows {
+    {{flop SDFHx1_ASAP7_75t_L} {inv0 INVx1_ASAP7_75t_L} {inv1 INVx1_ASAP7_75t_L} {inv2 INVx2_ASAP7_75t_L}
+     {buf BUFx2_ASAP7_75t_L}}
+    {{nand NAND2x1_ASAP7_75t_L} {nor NOR2x1_ASAP7_75t_L} {aoi AOI22x1_ASAP7_75t_L} {oai OAI22x1_ASAP7_75t_L}
+     {xnor XNOR2x1_ASAP7_75t_L} {tiehi TIEHIx1_ASAP7_75t_L} {tielo TIELOx1_ASAP7_75t_L}}
+}
