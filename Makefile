@@ -25,6 +25,7 @@ include flow/rmm_1600/grade.mk
 include flow/rmm_1600/review.mk
 include tests/xstate_ready/xstate_ready.mk
 include flow/rmm_compact/compact.mk
+include flow/rmm_compact/compact_eco.mk
 endif
 
 # The early check runs on the placed layout once the flow names it in
