@@ -386,3 +386,22 @@ Static drop, worst rail             1.26 %           1.61 %
 
 The same power over a smaller grid raises the static drop, and the SoC's
 drop budget must allow for 1.61 %.
+
+11 Metal revision and RCS class 15
+==================================
+
+Release 1.4 changes the compact derivative in metal only, with the ports,
+registers, outline, pins, supply pins, clocks and port budgets of section
+10. On that layout (``rmm_compact_eco``) a detection of RCS class 15, which
+the SoC's radar DSP marks as a multipath ghost, is dropped at the gate
+exactly as one outside the threshold. It is counted in DETECTIONS and not
+in INLIERS, and no lane scores it. ID bits 7:4 hold the metal revision REV,
+which is 1 on that layout and 0 on every base layout and earlier release
+(Interface specification, section 4.4).
+
+Software must read REV before relying on the class-15 drop. With REV = 0
+a detection of class 15 is scored like any other, and the engine has no
+other way of telling a ghost from a target. Where ghosts must not be
+scored on such a layout, the detection source must leave them out of the
+stream. ID is constant for a layout and no reset changes it, so one read
+after power-up is enough.

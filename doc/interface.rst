@@ -93,6 +93,14 @@ Bits     Field      Format
 127:84   ignored
 =======  =========  ======================================
 
+The RCS class takes part in the bonus of each scorer (Specification,
+section 1.2). On the layout of release 1.4's ECO, which reads REV = 1 in ID
+(section 4.4), class 15 marks a detection that the SoC's radar DSP takes
+for a multipath ghost. The gate drops such a detection exactly as one
+outside the threshold. It is counted in DETECTIONS and not in INLIERS, no
+lane scores it, and an ``s_det_tlast`` that it carries still ends the pass.
+The base layouts, which read REV = 0, score class 15 like any other class.
+
 2.2 Map stream
 --------------
 
@@ -168,12 +176,13 @@ writes. Lane registers for l >= R are unmapped.
 ===========
 
 The register map is given below. A reset value with R depends on the
-parameter. ID reads 0x524D_0005 at R = 5.
+parameter. ID reads 0x524D_0005 at R = 5 on the base layouts and
+0x524D_0015 on the layout of release 1.4's ECO (section 4.4).
 
 ==================  ============  =======  ===========  ==========================================
 Address             Name          Access   Reset        Fields
 ==================  ============  =======  ===========  ==========================================
-0x000               ID            RO       0x524D_000R  31:16 0x524D ("RM"), 3:0 R
+0x000               ID            RO       see 4.4      31:16 0x524D ("RM"), 7:4 REV, 3:0 R
 0x004               STATUS        RO       0x0000_0004  4:3 RESULTS, 2 STALL, 1 TILE_ACTIVE, 0 PASS_ACTIVE
 0x008               APPLY         W1 / R   0x0000_0000  0 APPLY
 0x010               VX            RW       0x0000_0000  15:0 signed, 1/256 m/s
@@ -260,6 +269,29 @@ BUSY_CYCLES   ``clk`` cycles in which the issue register or a pipeline register 
 
 INLIERS, MAP_WORDS and BUSY_CYCLES are exact against a model once the
 pipeline is empty.
+
+4.4 ID
+------
+
+ID is read-only and constant for a given layout. Its fields are given
+below. REV is the metal revision of the layout, so that software can tell
+a layout changed in metal from its base.
+
+======  ======  ===============================================================
+Bits    Field   Value
+======  ======  ===============================================================
+3:0     R       lane count, 5 as built
+7:4     REV     0 on every base layout as released (``rmm``, ``rmm_eco``,
+                ``rmm_1600`` and ``rmm_compact``), 1 after release 1.4's ECO
+                (``rmm_compact_eco``)
+15:8            0
+31:16           0x524D ("RM")
+======  ======  ===============================================================
+
+REV = 1 means that the gate drops detections of RCS class 15 (section 2.1).
+With REV = 0 they are scored like any other detection. A read response
+that waits for ``s_axil_rready`` keeps its data whatever address follows,
+as for every register.
 
 5 Concurrent requests
 =====================

@@ -62,6 +62,16 @@ an inlier when the measured Doppler is close enough to the prediction::
 The prediction needs 18 signed bits and the difference 19. The comparison is
 made at full precision and cannot overflow.
 
+On the layout of release 1.4's ECO (section 20) the gate also drops every
+detection of RCS class 15, which the SoC's radar DSP marks as a multipath
+ghost::
+
+    inlier = rcs != 15 and |doppler - pred| <= THRESHOLD
+
+Such a detection is dropped exactly as one outside the threshold. It is
+counted in DETECTIONS and not in INLIERS, and no lane scores it. The base
+layouts and every release before 1.4 score class 15 like any other class.
+
 Lane l, with pose cos_l, sin_l, TX_l and TY_l, rotates with rounding half up,
 translates, saturates and drops to a cell::
 
@@ -385,6 +395,17 @@ while ``rst_q`` is asserted. The
 counters count passes completed, detections accepted, inliers, map words
 written, stall cycles and busy cycles. The stall-cycle counter lets the
 testbench measure the forced stall share.
+
+7.4 Identification
+------------------
+
+The read-only ID register holds 0x524D ("RM") in bits 31:16, the metal
+revision REV in bits 7:4 and R in bits 3:0. REV is 0 on every base layout as
+released (``rmm``, ``rmm_eco``, ``rmm_1600`` and ``rmm_compact``) and 1 on
+the layout of release 1.4's ECO (``rmm_compact_eco``). ID therefore reads
+0x524D_0005 on the base layouts and 0x524D_0015 after the ECO. Software
+tells from REV whether detections of RCS class 15 are dropped at the gate
+(section 1.2).
 
 8 Resets
 ========
@@ -1055,7 +1076,9 @@ of the 1.44 GHz block but the die area, the pin sides, the pin layer of
 each side and the order of the pins on each side. Its locked limits are
 ``signoff/rmm_compact.limits.toml`` and its sign-off configuration is
 ``signoff/rmm_compact.toml`` (name ``rmm_compact``), which reads the
-release 1.1 RTL and bench as its design.
+release 1.1 RTL and bench as its design. Release 1.4 changes the function
+of this derivative in metal only (section 20), and its base layout keeps
+the function of release 1.1.
 
 19.1 Outline
 ------------
@@ -1132,3 +1155,56 @@ ps over every sink at SS, and the clock slew at most 55.2 ps at SS, 46.1 ps
 at TT and 44.1 ps at FF. 10.2 % of the cells are SLVT. The power, the drop
 and every path through an SRAM rest on the kit's typical-only abstract SRAM
 model and are estimates.
+
+20 Release 1.4
+==============
+
+Release 1.4 takes one functional change on the compact derivative of
+section 19 as a metal-only ECO. The SoC's radar DSP now marks the
+detections that it takes for multipath ghosts with RCS class 15, and the
+engine must not score them. The change has two parts.
+
+1. A detection of RCS class 15 is dropped at the ego-velocity gate exactly
+   as one outside the threshold (section 1.2). It is counted in DETECTIONS
+   and not in INLIERS, and no lane scores it. Its place in the pass, and a
+   pass end that it carries, are kept as for any other dropped detection.
+2. ID bits 7:4 become the metal revision REV (section 7.4), which reads 1
+   after the ECO, so that software can tell whether class 15 is dropped.
+
+The table below gives REV and the treatment of class 15 for each
+configuration. The base layouts and every earlier release read REV = 0.
+
+=====================  ==========================================  ===  =====================
+Configuration          Layout                                      REV  RCS class 15
+=====================  ==========================================  ===  =====================
+``rmm``                release 1.0                                 0    scored like any class
+``rmm_eco``            release 1.1                                 0    scored like any class
+``rmm_1600``           1.6 GHz grade, release 1.2                  0    scored like any class
+``rmm_compact``        compact derivative, base as released        0    scored like any class
+``rmm_compact_eco``    compact derivative after release 1.4's ECO  1    dropped at the gate
+=====================  ==========================================  ===  =====================
+
+The gate decides at edge 4 from the difference loaded at edge 3 and has no
+class input of its own, and the class bits of the issue register belong to
+a detection three edges behind. The gate therefore takes the class from
+lane 0's stage-3 copy of the RCS class, which loads under the same advance
+and valid as the gate's difference and so holds the same detection. The
+decode of class 15 stands beside lane 0's registers, and one net runs to
+the gate. The not-class-15 term is ANDed with the gate's stage-3 valid in
+front of the hold of the inlier register, so a stall holds the gate's
+decision as it holds any other. REV enters the read value ahead of the
+hold of the AXI4-Lite read data, so a read response that waits for
+``s_axil_rready`` keeps its data whatever address follows.
+
+The base layout of ``rmm_compact`` carries spare cells in its base layers
+from release 1.4 on, and the change is mapped onto them. As for release
+1.1, the RTL and bench changes stand as patches that make applies to a
+copy, and the design in ``rtl/`` stays as released. The sign-off
+configuration ``rmm_compact_eco`` uses the locked limits of the compact
+derivative, reads the patched RTL and bench as its design and the
+resynthesized patched RTL as its netlist, and holds the ports, pins, pin
+order, outline, base layers and clock tree to the routed base layout of
+``rmm_compact``. Its frozen layers are M6 to M9 and V5 to V8, so the ECO
+changes only the masks up to M5 and V4. No cell is added, removed, resized
+or moved, and only the nets that the patch needs are routed again. The
+base's netlist must fail the patched bench on a detection of class 15.

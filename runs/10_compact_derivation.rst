@@ -73,9 +73,13 @@ fall under it.
 The table below gives the row area of each region as the region density
 report counts it, net of the rows that the macro halos remove, with the
 placed cell area of release 1.0 at placement, and the budget of the compact
-floorplan for the same cells. Release 1.0's densities count taps, the
-budget's do not. The budget counts on no recovery of cell area, so the input
-hold buffers and the leaf-level clock-gate copies stay.
+floorplan for the same cells. Both sides leave out the tap cells. The
+report's cell column leaves out every cell of the kit's well-tap class, and
+each density of the table is that column over the rows. The report's own
+density column adds the taps back, which gives 25.9 % for release 1.0's
+front strip against the 24.7 % below. The budget counts on no recovery of
+cell area, so the input hold buffers and the leaf-level clock-gate copies
+stay.
 
 ============  ==========  ==========  ========  ==========  ==========  ========
 Region        Rows 1.0    Cells 1.0   Dens.     Rows        Budget      At
@@ -93,6 +97,16 @@ placer's usual ceiling, so about 1,800 um2 must leave it, and spreads the
 rest over the pin channels and the front strip at one density, 52 %. The global placer's target density
 is 0.68, above the 54 % average, so that the average can meet it and the
 regions can differ.
+
+This section first said that release 1.0's densities counted taps and the
+budget's did not (design review item RF-16), and the table is restated on
+that point only. Its figures were net of taps on both sides and stand as
+they were. The region density reports regenerated from the placements of
+run 13's build by ``scripts/region_density.tcl``, run as ``make density``
+runs it (for the derivative in its own tree, as ``make compact-place``
+does), give every figure of the table. The single-region densities of
+section 4 had been read from the report's density column, which counts
+taps, and are restated net of taps.
 
 3 Routing demand
 ================
@@ -150,9 +164,9 @@ on the placed layout), in the style of the release's picture.
 .. image:: trial_compact.png
    :width: 640
 
-The densest single regions are lane 0's share of the centre (68.0 %) and
-lane 2's (66.6 %), and the sparsest is lane 4's bottom pin channel
-(31.5 %). The units that left the centre channel are the register slave
+The densest single regions are lane 0's share of the centre (67.7 %) and
+lane 2's (66.2 %), and the sparsest is lane 4's bottom pin channel
+(30.1 %). The units that left the centre channel are the register slave
 (360 to 1 um2), the reduction unit (167 to 30 um2), the ingress (128 to 3
 um2) and the rotator and address logic of lanes 0, 2 and 4 (2,055 to 847
 um2), which moved into the mouths of their pin channels. Lane 0 puts 435
