@@ -68,22 +68,22 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off rebuilds every stage from a clean build folder: release
-# 1.0, its ECO (release 1.1), the 1.6 GHz grade and the compact derivative,
-# with the project's own checks of each. The grade and the derivative build
-# side by side, each make serial in its own process, with a log of its own.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with their
-# figures. The four configurations run one after the other, and any one
-# failing fails the target.
+# 1.0, its ECO (release 1.1), the 1.6 GHz grade, the compact derivative with
+# its spare cells and its metal ECO (release 1.4), with the project's own
+# checks of each. The grade and the derivative build side by side, each make
+# serial in its own process, with a log of its own. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv with their figures. The five configurations run
+# one after the other, and any one failing fails the target.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-grade signoff-compact
 
 signoff-grade: grade grade-checks gr1-proof grade-xstate-ready
 
-signoff-compact: compact compact-checks
+signoff-compact: compact compact-checks compact-eco
 
 signoff:
-	rm -rf $(LAYOUT_DIR) $(ECO_DIR) $(GRADE_DIR) $(GRADE_SRC) $(COMPACT_DIR)
+	rm -rf $(LAYOUT_DIR) $(ECO_DIR) $(GRADE_DIR) $(GRADE_SRC) $(COMPACT_DIR) $(COMPACT_ECO_DIR)
 	$(MAKE) synth
 	$(MAKE) final gds handoff layout-check density clock-report-final route-check layout-picture
 	$(MAKE) equiv-final
@@ -101,4 +101,5 @@ signoff:
 	signoff run signoff/rmm_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_1600.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rmm_compact_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

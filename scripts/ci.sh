@@ -47,16 +47,23 @@ grade_steps() {
 }
 
 # The compact derivative: its function, its flow through detailed routing
-# and the views, its early check, its equivalence proof and its own checks,
-# beside the grade's.
+# with the spare cells and the views, its early check, its equivalence proof
+# and its own checks, beside the grade's. Release 1.4's metal ECO follows on
+# its routed base: the patched bench, the ECO stage with its compare of the
+# held masks, the proof of its netlist and the change's cases on it.
 compact_steps() {
     step compact_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
         signoff run signoff/rmm_compact.toml --only lock,design,bench --out build/signoff/ci_compact_function
-    step compact_layout "PIN PLAN PASS" make compact-final compact-checks
+    step compact_eco_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
+        bash -c "make compact-eco-sources && signoff run signoff/rmm_compact_eco.toml --only lock,design,bench --out build/signoff/ci_compact_eco_function"
+    step compact_layout "SPARES PASS" make compact-final compact-checks
     step compact_early "^SIGNOFF PARTIAL" make compact-early
     step compact_equivalence "" make compact-equiv
     step compact_own_tests "^[0-9]+ passed, 0 failed" make compact-own-tests
-    step compact_cases "" make pin-plan-cases
+    step compact_eco_layout "^compare: PASS" make compact-eco-views
+    step compact_eco_equivalence "" make compact-eco-equiv
+    step compact_eco_own_tests "^[0-9]+ passed, 0 failed" make compact-eco-own-tests
+    step compact_cases "" make pin-plan-cases spare-cases spare-map-cases metal-eco-cases
 }
 
 # ----------------------------------------------------------------------------
