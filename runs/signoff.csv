@@ -41,6 +41,20 @@ rmm_compact,setup_slack_ns,0.029104
 rmm_compact,synth_cells,58671
 rmm_compact,timed_endpoints,67538
 rmm_compact,wire_length_um,680504
+rmm_compact_eco,bench_stall_pct,71.56
+rmm_compact_eco,bench_throughput_pct,100
+rmm_compact_eco,cell_area_um2,12198.7
+rmm_compact_eco,core_area_um2,53011.5
+rmm_compact_eco,die_area_um2,55475.9
+rmm_compact_eco,excepted_endpoints,0
+rmm_compact_eco,exceptions,2
+rmm_compact_eco,hold_slack_ns,0.008593
+rmm_compact_eco,period_ns,0.6944
+rmm_compact_eco,power_mw,178.227
+rmm_compact_eco,setup_slack_ns,0.032049
+rmm_compact_eco,synth_cells,58490
+rmm_compact_eco,timed_endpoints,67530
+rmm_compact_eco,wire_length_um,682071
 rmm_eco,bench_stall_pct,73.08
 rmm_eco,bench_throughput_pct,100
 rmm_eco,cell_area_um2,12052.5

@@ -131,7 +131,18 @@ compact-eco-own-tests: compact-eco-views
 	grep -E "passed, [1-9][0-9]* failed" $(COMPACT_ECO_DIR)/bench_base.log
 	cd $(COMPACT_DIR) && bash tests/scan/run.sh $(COMPACT_ECO_LAYOUT)/views/rmm.v $(abspath $(COMPACT_ECO_DIR))/scan_sim
 
-compact-eco: compact-eco-equiv compact-eco-own-tests
+compact-eco: compact-eco-equiv compact-eco-own-tests compact-eco-masks
+
+# The masks that the ECO changes, from both streams. It takes minutes, so
+# CI leaves it to make signoff.
+.PHONY: compact-eco-masks
+
+compact-eco-masks: $(COMPACT_ECO_LAYOUT)/masks.rpt
+
+$(COMPACT_ECO_LAYOUT)/masks.rpt: $(COMPACT_LAYOUT)/6_final.gds $(COMPACT_ECO_LAYOUT)/6_final.gds scripts/gds_masks.py
+	$(PYTHON_EXE) scripts/gds_masks.py --base $(COMPACT_LAYOUT)/6_final.gds --eco $(COMPACT_ECO_LAYOUT)/6_final.gds \
+	    --threads $(THREADS) --report $@.part
+	mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Check on bad inputs
