@@ -1197,9 +1197,27 @@ hold of the AXI4-Lite read data, so a read response that waits for
 ``s_axil_rready`` keeps its data whatever address follows.
 
 The base layout of ``rmm_compact`` carries spare cells in its base layers
-from release 1.4 on, and the change is mapped onto them. As for release
-1.1, the RTL and bench changes stand as patches that make applies to a
-copy, and the design in ``rtl/`` stays as released. The sign-off
+from release 1.4 on, and the change is mapped onto them. The table below
+gives the spare set of run 14.
+
+============================  ==================================================
+Item                          Value
+============================  ==================================================
+Groups                        180, one per 10.4 um square of rows net of
+                              halos, one per 12.5 um square in regions at
+                              62 % density or more after global placement
+Cells of a group              SDFHx1, INVx1 (2), INVx2, BUFx2, NAND2x1,
+                              NOR2x1, AOI22x1, OAI22x1, XNOR2x1, TIEHIx1,
+                              TIELOx1
+Area                          236.2 um2, 2.0 % of the cell area
+Farthest cell from a group    10.02 um
+Inputs, outputs               tied to the group's tie-low cell, open
+Spare flop                    clocked from the nearest ungated ``clk`` net,
+                              off the scan chains
+============================  ==================================================
+
+As for release 1.1, the RTL and bench changes stand as patches that make
+applies to a copy, and the design in ``rtl/`` stays as released. The sign-off
 configuration ``rmm_compact_eco`` uses the locked limits of the compact
 derivative, reads the patched RTL and bench as its design and the
 resynthesized patched RTL as its netlist, and holds the ports, pins, pin
