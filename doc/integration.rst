@@ -353,39 +353,42 @@ each for VDD and VSS against 14. The
 derivative's hand-off views are written by the same make targets into
 ``build/rmm_compact/build/rmm/views``.
 
-The table below gives the derivative's port timing by interface against the
-budgets of section 6, from the views of run 12, equal to run 11b's (setup
-at SS, hold at FF, extracted parasitics of the flow).
+The table below gives the port timing of the derivative's base by
+interface against the budgets of section 6, from the views of run 16
+(release 1.4, with spare cells), with setup at SS, hold at FF and the
+flow's extracted parasitics. The ECO layout of release 1.4 reads within
+7 ps of these figures on every interface.
 
 =========  =========  =========  =======  ===========  ==========
 Interface  Direction  Clock      Budget   Setup, SS    Hold, FF
 =========  =========  =========  =======  ===========  ==========
-s_det\_    input      clk        280 ps   +50.9 ps     +12.6 ps
-s_det\_    output     clk        280 ps   +148.7 ps    +56.0 ps
-s_map\_    input      clk        350 ps   +27.3 ps     +9.0 ps
-s_map\_    output     clk        350 ps   +93.6 ps     +52.0 ps
-m_res\_    input      clk        350 ps   +49.9 ps     +17.8 ps
-m_res\_    output     clk        350 ps   +54.7 ps     +41.9 ps
-s_axil\_   input      axil_clk   625 ps   +94.2 ps     +17.5 ps
-s_axil\_   output     axil_clk   625 ps   +422.4 ps    +51.2 ps
+s_det\_    input      clk        280 ps   +34.1 ps     +14.8 ps
+s_det\_    output     clk        280 ps   +166.2 ps    +46.9 ps
+s_map\_    input      clk        350 ps   +31.7 ps     +14.4 ps
+s_map\_    output     clk        350 ps   +110.4 ps    +45.5 ps
+m_res\_    input      clk        350 ps   +43.1 ps     +26.7 ps
+m_res\_    output     clk        350 ps   +74.5 ps     +32.5 ps
+s_axil\_   input      axil_clk   625 ps   +115.5 ps    +18.0 ps
+s_axil\_   output     axil_clk   625 ps   +438.9 ps    +55.3 ps
 =========  =========  =========  =======  ===========  ==========
 
 The table below gives power on the testbench's workload at TT and the
-static drop of the derivative against release 1.0, from the sign-off of
-runs 04 and 12. Both are estimates on the kit's abstract SRAM model.
+static drop of the derivative's base against release 1.0 and release 1.3,
+from the sign-off of runs 04, 12 and 16. All are estimates on the kit's
+abstract SRAM model.
 
-==================================  ===============  ===============
-Figure                              Release 1.0      Compact
-==================================  ===============  ===============
-Total power                         178.4 mW         177.4 mW
-SRAM macros                         130.9 mW         130.9 mW
-Clock network                       13.9 mW          13.5 mW
-Leakage, included above             2.7 mW           2.7 mW
-Static drop, worst rail             1.26 %           1.61 %
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============
+Figure                              Release 1.0      Release 1.3      Release 1.4 base
+==================================  ===============  ===============  ===============
+Total power                         178.4 mW         177.4 mW         178.3 mW
+SRAM macros                         130.9 mW         130.9 mW         130.9 mW
+Clock network                       13.9 mW          13.5 mW          14.2 mW
+Leakage, included above             2.7 mW           2.7 mW           2.7 mW
+Static drop, worst rail             1.26 %           1.61 %           1.38 %
+==================================  ===============  ===============  ===============
 
-The same power over a smaller grid raises the static drop, and the SoC's
-drop budget must allow for 1.61 %.
+The SoC's drop budget must allow for 1.61 % if it takes release 1.3, and
+for 1.38 % with release 1.4. The spare flops add 0.7 mW of clock power.
 
 11 Metal revision and RCS class 15
 ==================================

@@ -11,36 +11,41 @@ SS with 5 % OCV (hold also at FF), overflow is global-routing overflow on
 real capacity, DRC counts router violations, and area is standard-cell area
 in the layout.
 
-====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
-Run   Commit   Stage reached       Lanes  WNS    TNS     Hold SS/FF   Overflow  DRC   Area (um2)
-====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
-01    d19f75f  placement (trial)   4      +1.4   0       -4.6 / -     -         -     8,615 [1]
-01    d19f75f  placement           5      -1.4   -1.4    -4.6 / -     -         -     10,438 [1]
-02    626a23b  routed, views       5      +24.8  0       22.3 / 6.5   0         0     40,208 [2]
-03    a9a6610  whole sign-off      5      +32.9  0       21.4 / 4.2   0         0     11,870 [3]
-04    bb71d7b  whole sign-off      5      +24.5  0       22.9 / 8.5   0         0     12,052 [3]
-05    304e407  ECO, sign-off [4]   5      +24.5  0       22.9 / 8.5   0         0     12,053 [3]
-06    969fd85  retimed [5]         5      -47.5  -8,197  - / 10.1     -         -     -
-07a   dev      global route [5]    5      -76.2  -3,824  18.9 / 5.1   -         -     -
-07b   dev      routed [5]          5      -49.2  -332    20.4 / 8.1   -         -     -
-07c   dev      routed [5]          5      -21.6  -320    25.6 / 10.1  -         -     -
-07d   dev      routed, views [5]   5      +4.2   0       25.7 / 10.1  -         -     -
-07e   dev      partial sign-off    5      +2.5   0       - / 9.1      -         -     -
-07f   dev      routed, views [5]   5      +10.3  0       23.6 / 10.2  -         -     -
-07g   dev      routed, views [5]   5      +6.4   0       22.0 / 10.1  -         -     -
-07h   dev      whole sign-off [5]  5      -1.7   -1.7    - / 7.9      0         0     12,034 [3]
-07i   dev      routed, views [5]   5      -23.0  -1,157  25.8 / -     -         -     -
-07j   dev      routed, views [5]   5      +5.0   0       21.4 / 7.0   -         -     -
-07k   2d403eb  slack sign-off [5]  5      +4.0   0       - / 4.2      -         -     -
-07l   dev      routed, views [5]   5      +4.9   0       6.1 / 3.8    -         -     -
-09    2d403eb  whole sign-off [6]  5      +4.0   0       17.9 / 4.2   0         0     12,021 [3]
-10    f8099ac  global route [7]    5      +14.8  0       21.7 / 10.1  8 [8]     -     -
-11a   dev      routed, views [7]   5      +28.4  0       22.6 / 10.1  -         0     -
-11b   f8099ac  routed, views [7]   5      +27.3  0       22.2 / 9.1   -         0     -
-11c   f705506  whole sign-off [7]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
-12    443501f  whole sign-off [9]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
-13    bbb10ac  whole sign-off [9]  5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
-====  =======  ==================  =====  =====  ======  ===========  ========  ====  ==========
+====  =======  ====================  =====  =====  ======  ===========  ========  ====  ==========
+Run   Commit   Stage reached         Lanes  WNS    TNS     Hold SS/FF   Overflow  DRC   Area (um2)
+====  =======  ====================  =====  =====  ======  ===========  ========  ====  ==========
+01    d19f75f  placement (trial)     4      +1.4   0       -4.6 / -     -         -     8,615 [1]
+01    d19f75f  placement             5      -1.4   -1.4    -4.6 / -     -         -     10,438 [1]
+02    626a23b  routed, views         5      +24.8  0       22.3 / 6.5   0         0     40,208 [2]
+03    a9a6610  whole sign-off        5      +32.9  0       21.4 / 4.2   0         0     11,870 [3]
+04    bb71d7b  whole sign-off        5      +24.5  0       22.9 / 8.5   0         0     12,052 [3]
+05    304e407  ECO, sign-off [4]     5      +24.5  0       22.9 / 8.5   0         0     12,053 [3]
+06    969fd85  retimed [5]           5      -47.5  -8,197  - / 10.1     -         -     -
+07a   dev      global route [5]      5      -76.2  -3,824  18.9 / 5.1   -         -     -
+07b   dev      routed [5]            5      -49.2  -332    20.4 / 8.1   -         -     -
+07c   dev      routed [5]            5      -21.6  -320    25.6 / 10.1  -         -     -
+07d   dev      routed, views [5]     5      +4.2   0       25.7 / 10.1  -         -     -
+07e   dev      partial sign-off      5      +2.5   0       - / 9.1      -         -     -
+07f   dev      routed, views [5]     5      +10.3  0       23.6 / 10.2  -         -     -
+07g   dev      routed, views [5]     5      +6.4   0       22.0 / 10.1  -         -     -
+07h   dev      whole sign-off [5]    5      -1.7   -1.7    - / 7.9      0         0     12,034 [3]
+07i   dev      routed, views [5]     5      -23.0  -1,157  25.8 / -     -         -     -
+07j   dev      routed, views [5]     5      +5.0   0       21.4 / 7.0   -         -     -
+07k   2d403eb  slack sign-off [5]    5      +4.0   0       - / 4.2      -         -     -
+07l   dev      routed, views [5]     5      +4.9   0       6.1 / 3.8    -         -     -
+09    2d403eb  whole sign-off [6]    5      +4.0   0       17.9 / 4.2   0         0     12,021 [3]
+10    f8099ac  global route [7]      5      +14.8  0       21.7 / 10.1  8 [8]     -     -
+11a   dev      routed, views [7]     5      +28.4  0       22.6 / 10.1  -         0     -
+11b   f8099ac  routed, views [7]     5      +27.3  0       22.2 / 9.1   -         0     -
+11c   f705506  whole sign-off [7]    5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
+12    443501f  whole sign-off [9]    5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
+13    bbb10ac  whole sign-off [9]    5      +29.1  0       22.0 / 9.1   -         0     12,026 [3]
+14a   dev      placement [10]        5      -      -       - / -        -         -     -
+14b   32a5ef1  whole sign-off [10]   5      +31.9  0       25.7 / 8.6   -         0     12,199 [3]
+15b   dee1746  metal ECO [11]        5      +31.0  0       26.3 / 10.0  -         0     -
+15c   dee1746  whole sign-off [11]   5      +32.0  0       25.7 / 8.6   -         0     12,199 [3]
+16    55ffd61  whole sign-off [12]   5      +32.0  0       25.7 / 8.6   -         0     12,199 [3]
+====  =======  ====================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
 including taps and fill. [3] the sign-off's cell_area_um2, without fill,
@@ -56,7 +61,14 @@ f8099ac; run 11c is the development build of commit f705506, whose layout
 equals run 11b's. [8] tracks over capacity after global routing, all at
 the south edge beside lane 0's bottom-right macro. [9] release 1.3:
 ``rmm``, ``rmm_eco``, ``rmm_1600`` and ``rmm_compact`` from a clean clone
-under the release bars; the figures are those of ``rmm_compact``.
+under the release bars; the figures are those of ``rmm_compact``. [10]
+the compact base with spare cells; run 14a stopped at the floorplan check
+of its placed layout, and run 14b is the development build of the content
+of commit 32a5ef1. [11] release 1.4's metal ECO on the base of run 14b;
+run 15b gives the flow's views of the ECO layout, run 15c its sign-off.
+[12] release 1.4: ``rmm``, ``rmm_eco``, ``rmm_1600``, ``rmm_compact`` and
+``rmm_compact_eco`` from a clean clone under the release bars; the figures
+are those of ``rmm_compact_eco``.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
@@ -70,19 +82,30 @@ configurations from a clean clone), 10_compact_derivation.rst (the compact
 outline derived from the goal, with region budgets, routing demand and the
 trial placement), 11_compact_closure.rst (the derivative's routing, leaf
 split and whole sign-off), 12_release_1_3.rst (the sign-off of the four
-configurations from a clean clone) and 13_release_record.rst (the release
-run repeated, and the rows of signoff.csv recorded from its build).
+configurations from a clean clone), 13_release_record.rst (the release
+run repeated, and the rows of signoff.csv recorded from its build),
+14_spare_base.rst (spare cells in the compact base and its closure),
+15_metal_eco.rst (release 1.4's metal ECO: derivation, stage and sign-off,
+failed tries too) and 16_release_1_4.rst (the sign-off of the five
+configurations from a clean clone, and the rows of signoff.csv recorded
+from its build).
 
-Every row of signoff.csv, for each of the four configurations, comes from
-the build of run 13 by ``signoff run --record`` with the sign-off's checks
+Every row of signoff.csv, for each of the five configurations, comes from
+the build of run 16 by ``signoff run --record`` with the sign-off's checks
 of bench, size, placement, routing, power, slack, constraints and
 exceptions, since ``--record`` does not combine with the release bars.
-Before release 1.3, the rows of ``rmm`` came from run 04 (``make signoff
-SIGNOFF_FLAGS=--record``), those of ``rmm_eco`` from a development build of
-the sources of run 05, those of ``rmm_1600`` from run 07h and those of
-``rmm_compact`` from run 11c.
+Before release 1.4, the rows of the four earlier configurations came from
+run 13, and the rows of ``rmm_compact_eco`` were first recorded from the
+development build of run 15c, so that the release run's record check had a
+row to compare.
 
-The files in excerpts/ are copied from run 04. Those of the sign-off come
-from ``make excerpts`` (scripts/signoff_excerpts.py), the timing and Vt mix
-reports from ``make views`` (flow/view_timing.tcl, scripts/vt_mix.py), and
-layout.png from ``make layout-picture`` (scripts/layout_picture.py).
+The files in excerpts/ (``rmm``), excerpts_1600/, excerpts_compact/ and
+excerpts_compact_eco/ come from run 16 and name it in their first line.
+Those of the sign-off come from ``make excerpts``
+(scripts/signoff_excerpts.py) and the sign-off's log and report, the timing
+and Vt mix reports of excerpts/ from ``make views`` (flow/view_timing.tcl,
+scripts/vt_mix.py), and the spare map, route and masks reports of
+excerpts_compact_eco/ from ``make compact-eco-apply`` and ``make
+compact-eco-masks``. layout.png, layout_compact.png and
+layout_compact_eco.png come from ``make layout-picture`` and ``make
+compact-eco-views`` (scripts/layout_picture.py) in run 16.
