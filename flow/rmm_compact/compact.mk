@@ -92,6 +92,22 @@ compact-checks: compact-final
 	python3 scripts/check_spares.py --layout $(COMPACT_LAYOUT)/6_final.def --lef $(CELL_LEFS) \
 	    --chains $(COMPACT_LAYOUT)/reports/scan_chains.rpt --report $(COMPACT_LAYOUT)/reports/spares.rpt
 
+# The floorplan check must fail on the placed layout with a spare flop
+# taken into chain 0.
+SPARE_CHAIN_FAULT = $(COMPACT_LAYOUT)/faults/chained_spare
+
+.PHONY: spare-chain-fault
+
+spare-chain-fault: compact-place
+	rm -rf $(SPARE_CHAIN_FAULT)
+	mkdir -p $(SPARE_CHAIN_FAULT)
+	cd $(COMPACT_DIR) && SOURCE_DIR=build/rmm RESULTS_DIR=build/rmm/faults/chained_spare $(PNR) \
+	    tests/cases/floorplan_chained_spare.tcl > build/rmm/faults/chained_spare.log 2>&1
+	if cd $(COMPACT_DIR) && RESULTS_DIR=build/rmm/faults/chained_spare REPORTS_DIR=build/rmm/faults/chained_spare/reports \
+	    CHECK_STAGE=3_place $(PNR) scripts/check_floorplan.tcl >> build/rmm/faults/chained_spare.log 2>&1; then \
+	    echo "floorplan check passed a spare flop in a chain"; exit 1; fi
+	grep '^FAIL scan_chains .*spare flop' $(SPARE_CHAIN_FAULT).log
+
 # The spare check must fail on a spare output that drives a functional net,
 # on a spare flop in a chain, on a cell too far from every group and on a
 # file without nets.
