@@ -520,7 +520,9 @@ is named by its plusarg.
        the clock report measures the tree with them.
      - The base's sign-off, ``constrained`` and ``clocks`` passed with the
        180 spare flops in (runs/14_spare_base.rst), the floorplan check's
-       scan items, and ``make spare-cases`` (a spare flop on a chain fails)
+       scan items with ``make spare-chain-fault`` (a spare flop taken into
+       chain 0 fails), and ``make spare-cases`` (a spare flop on a chain
+       fails)
    * - ME-4
      - The inlier register loads only when the stall is low and the read
        data register only on a read accept. An AND at the inlier
