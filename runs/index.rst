@@ -90,14 +90,16 @@ failed tries too) and 16_release_1_4.rst (the sign-off of the five
 configurations from a clean clone, and the rows of signoff.csv recorded
 from its build).
 
-Every row of signoff.csv, for each of the five configurations, comes from
-the build of run 16 by ``signoff run --record`` with the sign-off's checks
-of bench, size, placement, routing, power, slack, constraints and
-exceptions, since ``--record`` does not combine with the release bars.
-Before release 1.4, the rows of the four earlier configurations came from
-run 13, and the rows of ``rmm_compact_eco`` were first recorded from the
-development build of run 15c, so that the release run's record check had a
-row to compare.
+The rows of signoff.csv of ``rmm_compact`` and ``rmm_compact_eco`` come
+from the build of run 16 by ``signoff run --record`` with the sign-off's
+checks of bench, size, placement, routing, power, slack, constraints and
+exceptions, since ``--record`` does not combine with the release bars. The
+rows of ``rmm``, ``rmm_eco`` and ``rmm_1600`` were recorded from the build
+of run 13 and equal the figures of run 16's sign-off of each, row by row
+(runs/16_release_1_4.rst, section 3). Before release 1.3, the rows of
+``rmm`` came from run 04, those of ``rmm_eco`` from a development build of
+the sources of run 05, those of ``rmm_1600`` from run 07h and those of
+``rmm_compact`` from run 11c.
 
 The files in excerpts/ (``rmm``), excerpts_1600/, excerpts_compact/ and
 excerpts_compact_eco/ come from run 16 and name it in their first line.

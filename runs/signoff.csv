@@ -29,18 +29,18 @@ rmm_1600,timed_endpoints,68002
 rmm_1600,wire_length_um,693676
 rmm_compact,bench_stall_pct,73.08
 rmm_compact,bench_throughput_pct,100
-rmm_compact,cell_area_um2,12026.1
+rmm_compact,cell_area_um2,12198.7
 rmm_compact,core_area_um2,53011.5
 rmm_compact,die_area_um2,55475.9
 rmm_compact,excepted_endpoints,0
 rmm_compact,exceptions,2
-rmm_compact,hold_slack_ns,0.009077
+rmm_compact,hold_slack_ns,0.008593
 rmm_compact,period_ns,0.6944
-rmm_compact,power_mw,177.429
-rmm_compact,setup_slack_ns,0.029104
+rmm_compact,power_mw,178.281
+rmm_compact,setup_slack_ns,0.031948
 rmm_compact,synth_cells,58671
-rmm_compact,timed_endpoints,67538
-rmm_compact,wire_length_um,680504
+rmm_compact,timed_endpoints,67530
+rmm_compact,wire_length_um,681983
 rmm_compact_eco,bench_stall_pct,71.56
 rmm_compact_eco,bench_throughput_pct,100
 rmm_compact_eco,cell_area_um2,12198.7
