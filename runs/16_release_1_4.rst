@@ -145,6 +145,10 @@ of ``rmm`` equal those of run 04, apart from the folder that the DRC line
 names and the flop and clock-gate table that the Vt mix report has gained
 since.
 
+CI (``.ci/run`` on a clean clone with an empty home folder) passed its 30
+steps on commit 894c45b in 1,763 s, partly beside this run, and on commit
+c38eea7, which adds the spare-chain fault case, in 1,444 s.
+
 4 Not judged
 ============
 
