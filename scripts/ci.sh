@@ -63,7 +63,8 @@ compact_steps() {
     step compact_eco_layout "^compare: PASS" make compact-eco-views
     step compact_eco_equivalence "" make compact-eco-equiv
     step compact_eco_own_tests "^[0-9]+ passed, 0 failed" make compact-eco-own-tests
-    step compact_cases "" make pin-plan-cases spare-cases spare-map-cases metal-eco-cases spare-chain-fault
+    step compact_cases "" make pin-plan-cases spare-cases spare-map-cases metal-eco-cases metal-eco-stop-cases \
+        gds-masks-cases spare-chain-fault
 }
 
 # ----------------------------------------------------------------------------

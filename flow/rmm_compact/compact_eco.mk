@@ -139,9 +139,12 @@ compact-eco: compact-eco-equiv compact-eco-own-tests compact-eco-masks
 
 compact-eco-masks: $(COMPACT_ECO_LAYOUT)/masks.rpt
 
+# Any layer but these that differs fails the compare.
+COMPACT_ECO_MASKS = M2 M3 M4 M5 V1 V2 V3 V4
+
 $(COMPACT_ECO_LAYOUT)/masks.rpt: $(COMPACT_LAYOUT)/6_final.gds $(COMPACT_ECO_LAYOUT)/6_final.gds scripts/gds_masks.py
 	$(PYTHON_EXE) scripts/gds_masks.py --base $(COMPACT_LAYOUT)/6_final.gds --eco $(COMPACT_ECO_LAYOUT)/6_final.gds \
-	    --threads $(THREADS) --report $@.part
+	    --threads $(THREADS) --allowed $(COMPACT_ECO_MASKS) --report $@.part
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
@@ -175,5 +178,78 @@ metal-eco-cases:
 	python3 scripts/metal_eco_def.py layers --def $(METAL_ECO_CASES)/base.def --lef $(TECH_LEF) \
 	    --nets $(METAL_ECO_CASES)/upper.txt; test $$? -eq 1
 	@echo "metal-eco-cases: each bad input failed as it should"
+
+# The route session must stop on a changed net that it leaves without
+# wiring (a port drawn over its driver's pin) and on one that it takes above
+# M5 (a port on M6), and the final session on a net that the edit left
+# without wiring and the list of changed nets leaves out. Each case, a few
+# cells, goes through the ECO stage's steps in a tree made as the
+# derivative's.
+METAL_ECO_STOP_CASES = tests/cases/metal_eco_stop
+METAL_ECO_STOP_DIR   = $(abspath build/faults/metal_eco_stop)
+METAL_ECO_STOP_TREE  = $(METAL_ECO_STOP_DIR)/tree
+METAL_ECO_STOP_ENV   = NUM_CORES=4 REPORTS_DIR=$(METAL_ECO_STOP_DIR)
+
+# Scratch DEF and route session: case folder, edited layout, nets
+metal_eco_stop_route = mkdir -p $(METAL_ECO_STOP_DIR)/$(1) \
+    && python3 scripts/metal_eco_def.py scratch --patched $(METAL_ECO_STOP_CASES)/$(2) --lef $(TECH_LEF) \
+       --nets $(METAL_ECO_STOP_CASES)/$(3) --output $(METAL_ECO_STOP_DIR)/$(1)/scratch.def \
+    && cd $(METAL_ECO_STOP_TREE) && $(METAL_ECO_STOP_ENV) ECO_SCRATCH_DEF=$(METAL_ECO_STOP_DIR)/$(1)/scratch.def \
+       ECO_ROUTED_DEF=$(METAL_ECO_STOP_DIR)/$(1)/routed.def ECO_REPORT_DIR=$(METAL_ECO_STOP_DIR)/$(1) \
+       $(PNR) flow/metal_eco_route.tcl > $(METAL_ECO_STOP_DIR)/$(1)/route.log 2>&1
+
+# Splice and final session: case folder, edited layout, nets
+metal_eco_stop_final = python3 scripts/metal_eco_def.py splice --patched $(METAL_ECO_STOP_CASES)/$(2) \
+       --scratch $(METAL_ECO_STOP_DIR)/$(1)/scratch.def --routed $(METAL_ECO_STOP_DIR)/$(1)/routed.def --lef $(TECH_LEF) \
+       --nets $(METAL_ECO_STOP_CASES)/$(3) --output $(METAL_ECO_STOP_DIR)/$(1)/spliced.def \
+    && cd $(METAL_ECO_STOP_TREE) && $(METAL_ECO_STOP_ENV) ECO_SPLICED_DEF=$(METAL_ECO_STOP_DIR)/$(1)/spliced.def \
+       ECO_LAYOUT_DIR=$(METAL_ECO_STOP_DIR)/$(1) $(PNR) flow/metal_eco_final.tcl > $(METAL_ECO_STOP_DIR)/$(1)/final.log 2>&1
+
+.PHONY: metal-eco-stop-cases gds-masks-cases
+
+metal-eco-stop-cases:
+	rm -rf $(METAL_ECO_STOP_DIR)
+	scripts/grade_tree.sh $(METAL_ECO_STOP_TREE) constraints flow/rmm_compact .
+	$(call metal_eco_stop_route,good,patched.def,changed.txt)
+	$(call metal_eco_stop_final,good,patched.def,changed.txt)
+	$(call metal_eco_stop_route,touching,touching.def,changed.txt); test $$? -eq 1
+	grep "metal_eco_route: 1 nets unrouted, 0 cells added, 0 shapes above M5" $(METAL_ECO_STOP_DIR)/touching/route.log
+	$(call metal_eco_stop_route,port_m6,port_m6.def,changed.txt); test $$? -eq 1
+	grep -E "metal_eco_route: 0 nets unrouted, 0 cells added, [1-9][0-9]* shapes above M5" $(METAL_ECO_STOP_DIR)/port_m6/route.log
+	$(call metal_eco_stop_route,unlisted,patched.def,unlisted.txt)
+	$(call metal_eco_stop_final,unlisted,patched.def,unlisted.txt); test $$? -eq 1
+	grep "1 nets of the spliced layout carry no wiring" $(METAL_ECO_STOP_DIR)/unlisted/final.log
+	@echo "metal-eco-stop-cases: each bad input failed as it should"
+
+# The mask compare must fail on a held layer that differs (M6, M1 or a base
+# layer), and stop with its other status on a stream cut short and on a
+# layer name that it does not know. The streams are drawn from a list of
+# boxes.
+GDS_MASKS_CASES   = tests/cases/gds_masks
+GDS_MASKS_STREAMS = build/faults/gds_masks
+GDS_MASKS         = $(PYTHON_EXE) scripts/gds_masks.py --base $(GDS_MASKS_STREAMS)/base.gds --threads $(THREADS)
+
+gds-masks-cases:
+	rm -rf $(GDS_MASKS_STREAMS) && mkdir -p $(GDS_MASKS_STREAMS)
+	$(PYTHON_EXE) $(GDS_MASKS_CASES)/write_streams.py --shapes $(GDS_MASKS_CASES)/shapes.txt --output $(GDS_MASKS_STREAMS)
+	head -c 600 $(GDS_MASKS_STREAMS)/eco.gds > $(GDS_MASKS_STREAMS)/cut.gds
+	$(GDS_MASKS) --eco $(GDS_MASKS_STREAMS)/eco.gds --allowed $(COMPACT_ECO_MASKS) --report $(GDS_MASKS_STREAMS)/eco.rpt
+	grep -x "held masks changed: none" $(GDS_MASKS_STREAMS)/eco.rpt
+	$(GDS_MASKS) --eco $(GDS_MASKS_STREAMS)/m6_moved.gds --allowed $(COMPACT_ECO_MASKS) --report $(GDS_MASKS_STREAMS)/m6_moved.rpt \
+	    > $(GDS_MASKS_STREAMS)/m6_moved.log 2>&1; test $$? -eq 1
+	grep -x "gds_masks: held masks changed: M6" $(GDS_MASKS_STREAMS)/m6_moved.log
+	$(GDS_MASKS) --eco $(GDS_MASKS_STREAMS)/m1_patch.gds --allowed $(COMPACT_ECO_MASKS) --report $(GDS_MASKS_STREAMS)/m1_patch.rpt \
+	    > $(GDS_MASKS_STREAMS)/m1_patch.log 2>&1; test $$? -eq 1
+	grep -x "gds_masks: held masks changed: M1" $(GDS_MASKS_STREAMS)/m1_patch.log
+	$(GDS_MASKS) --eco $(GDS_MASKS_STREAMS)/base_layer.gds --allowed $(COMPACT_ECO_MASKS) --report $(GDS_MASKS_STREAMS)/base_layer.rpt \
+	    > $(GDS_MASKS_STREAMS)/base_layer.log 2>&1; test $$? -eq 1
+	grep -x "gds_masks: held masks changed: 2/0" $(GDS_MASKS_STREAMS)/base_layer.log
+	$(GDS_MASKS) --eco $(GDS_MASKS_STREAMS)/cut.gds --allowed $(COMPACT_ECO_MASKS) --report $(GDS_MASKS_STREAMS)/cut.rpt \
+	    > $(GDS_MASKS_STREAMS)/cut.log 2>&1; test $$? -eq 2
+	grep "gds_masks: cannot read .*cut.gds" $(GDS_MASKS_STREAMS)/cut.log
+	$(GDS_MASKS) --eco $(GDS_MASKS_STREAMS)/eco.gds --allowed M2 M3 M10 --report $(GDS_MASKS_STREAMS)/name.rpt \
+	    > $(GDS_MASKS_STREAMS)/name.log 2>&1; test $$? -eq 2
+	grep "gds_masks: unknown layer M10 in --allowed" $(GDS_MASKS_STREAMS)/name.log
+	@echo "gds-masks-cases: each bad input failed as it should"
 
 endif
