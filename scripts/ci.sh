@@ -46,6 +46,20 @@ grade_steps() {
     step grade_review "" make gr1-proof-cases grade-xstate-ready eco-xstate-ready xstate-ready-cases
 }
 
+# The 1.6 GHz grade in the compact outline: its function, its flow through
+# detailed routing with the spare cells and the views, its early check, its
+# equivalence proof and its own checks. It reads the compact base's layout
+# after scan stitching, and runs beside the compact derivative from then on.
+compact_grade_steps() {
+    step compact_grade_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
+        signoff run signoff/rmm_compact_1600.toml --only lock,design,bench --out build/signoff/ci_compact_grade_function
+    step compact_grade_layout "SPARES PASS" make compact-grade-final compact-grade-checks
+    step compact_grade_early "^SIGNOFF PARTIAL" make compact-grade-early
+    step compact_grade_equivalence "" make compact-grade-equiv
+    step compact_grade_own_tests "^[0-9]+ passed, 0 failed" make compact-grade-own-tests
+    step compact_grade_cases "" make port-padding-cases
+}
+
 # The compact derivative: its function, its flow through detailed routing
 # with the spare cells and the views, its early check, its equivalence proof
 # and its own checks, beside the grade's. Release 1.4's metal ECO follows on
@@ -56,7 +70,11 @@ compact_steps() {
         signoff run signoff/rmm_compact.toml --only lock,design,bench --out build/signoff/ci_compact_function
     step compact_eco_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
         bash -c "make compact-eco-sources && signoff run signoff/rmm_compact_eco.toml --only lock,design,bench --out build/signoff/ci_compact_eco_function"
+    step compact_stitch "" make compact-grade-pins
+    compact_grade_steps &
+    local compact_grade_job=$!
     step compact_layout "SPARES PASS" make compact-final compact-checks
+    step compact_grade_derivation "^s_map data" make compact-grade-derivation
     step compact_early "^SIGNOFF PARTIAL" make compact-early
     step compact_equivalence "" make compact-equiv
     step compact_own_tests "^[0-9]+ passed, 0 failed" make compact-own-tests
@@ -65,6 +83,7 @@ compact_steps() {
     step compact_eco_own_tests "^[0-9]+ passed, 0 failed" make compact-eco-own-tests
     step compact_cases "" make pin-plan-cases spare-cases spare-map-cases metal-eco-cases metal-eco-stop-cases \
         gds-masks-cases spare-chain-fault
+    wait "$compact_grade_job"
 }
 
 # ----------------------------------------------------------------------------
