@@ -41,6 +41,20 @@ rmm_compact,setup_slack_ns,0.031948
 rmm_compact,synth_cells,58671
 rmm_compact,timed_endpoints,67530
 rmm_compact,wire_length_um,681983
+rmm_compact_1600,bench_stall_pct,73.08
+rmm_compact_1600,bench_throughput_pct,100
+rmm_compact_1600,cell_area_um2,12315.5
+rmm_compact_1600,core_area_um2,53011.5
+rmm_compact_1600,die_area_um2,55475.9
+rmm_compact_1600,excepted_endpoints,0
+rmm_compact_1600,exceptions,2
+rmm_compact_1600,hold_slack_ns,0.004912
+rmm_compact_1600,period_ns,0.625
+rmm_compact_1600,power_mw,200.143
+rmm_compact_1600,setup_slack_ns,0.005946
+rmm_compact_1600,synth_cells,58903
+rmm_compact_1600,timed_endpoints,67838
+rmm_compact_1600,wire_length_um,683353
 rmm_compact_eco,bench_stall_pct,71.56
 rmm_compact_eco,bench_throughput_pct,100
 rmm_compact_eco,cell_area_um2,12198.7

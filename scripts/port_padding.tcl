@@ -16,8 +16,10 @@ set ::clock_tree_built 1
 set_thread_count $thread_count
 read_libraries $corner
 read_db $::env(PADDING_DB)
-read_sdc $::env(PADDING_SDC)
+# The parasitics come first, since the budgets' reference register is the
+# one nearest the mean clock arrival when the constraints are read.
 read_spef $::env(PADDING_SPEF)
+read_sdc $::env(PADDING_SDC)
 
 set file [open $output.part w]
 puts $file [join {endpoint port slack launch_clock capture_clock padding padding_cells padding_masters port_buffer cells wire} \t]
