@@ -16,7 +16,9 @@ were found in the plan of the compact outline before its first run, and
 RF-11 to RF-14 in the records, proofs and scripts of release 1.2, and
 RF-15 and RF-16 in the records of release 1.3. ME-1 to ME-4 were found in
 the plan of release 1.4's spare cells and metal-only ECO before its first
-run. The table below gives each
+run. CG-1 and CG-2 were found in the plan of the 1.6 GHz grade in the
+compact outline before its first run, and RF-17 to RF-19 in the views,
+checks and records of release 1.4. The table below gives each
 fault with its failing case, its severity, the fix and the test or run that
 covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -538,3 +540,77 @@ is named by its plusarg.
        address moves on, then another read) of the patched bench on the
        ECO's RTL and gates, and the ECO netlist's proof against the
        resynthesized RTL (runs/15_metal_eco.rst)
+   * - CG-1
+     - The compact base's worst setup path at 694.4 ps runs from
+       ``s_map_tdata[89]`` to a map FIFO word through five RVT hold
+       buffers and reads about -37.5 ps at 625 ps, with every map word bit
+       in the class. The plan's first levers (LVT flip-flops, a later
+       capture clock) gain nothing on a path launched at a port.
+     - serious
+     - The trade was worked out on the retimed base before the first run.
+       The path keeps +48.8 ps of hold at FF, not the +9.0 ps quoted, and
+       no map word keeps less than +17.3 ps, so the padding that the
+       tree-stage estimates left, not the hold margin, binds. Trimmed to
+       5 ps of hold at FF the class predicts +41.5 ps. The grade keeps its
+       5 ps margin and repairs setup before hold on the extracted routed
+       layout, which took the worst map path from six padding cells to
+       three.
+     - runs/17_compact_grade_derivation.rst, section 3 (``make
+       compact-grade-derivation``, ``scripts/port_padding.py``, failing on
+       bad lists with ``make port-padding-cases``), and run 18b's sign-off:
+       map word paths at +8.4 ps of setup at SS on the routed layout,
+       +5.95 ps worst setup and +4.91 ps worst hold at FF, port registers
+       26.7 ps from the mean against 31.25 ps
+   * - CG-2
+     - After global placement lane 0's and lane 2's shares of the centre
+       channel stood above their 62 % budget and its global route read
+       90 % of M2, 96 % of M3 and 76 % of M4, while the plan expected the
+       grade to add repeaters there.
+     - serious
+     - No step of the grade places cells in the centre channel, and the
+       region density and the global route's demand by region and layer
+       are read in each run. The centre's paths keep +72.0 ps (stall to
+       enables) and +39.3 ps (broadcast) retimed at 625 ps.
+     - runs/18_compact_grade_closure.rst, section 3: the centre holds
+       2,593.2 um2 after global placement (base 2,687.8) and 2,968.7 um2
+       once routed (base 2,968.1), the front strip 140.8 um2 more; the
+       global route reads 97 %, 99 % and 85 % of M2, M3 and M4 in the
+       centre, which routed with no violation
+   * - RF-17
+     - The flow's own views of the ``rmm_compact_eco`` layout read the
+       ``m_res_`` output ports up to 6.8 ps apart from the base's on nets
+       that the ECO did not touch, while the sign-off's figures agree to
+       0.1 ps.
+     - minor
+     - Traced and listed, not changed. The DEF round trip loses nothing
+       that extraction reads: the base's DEF read back gives every net the
+       same total capacitance and resistance, and only the 18 rerouted
+       nets and their neighbours' coupling differ. The port budgets count
+       from the register nearest the mean clock arrival, and the ten
+       nearest lie within 0.002 ps of it; the ECO's coupling moves the
+       mean by 0.004 ps, which picks another register at SS and at FF,
+       with another share of clock path in common with the launch
+       register. The views' Liberty models, from which the SoC times the
+       block, agree within 0.01 ps on every ``m_res_`` arc. Pinning the
+       base's reference registers would take a change to the constraints
+       shared with releases 1.0 to 1.3, so the reports' port slack stands
+       tied to each layout's own reference.
+     - A scratch run of the ECO's timing views with the base's reference
+       registers: every untouched port within 0.29 ps at SS and 0.13 ps at
+       FF of the base's (``m_res_`` ports 0.00 ps); the models compared arc
+       by arc
+   * - RF-18
+     - The ECO route session's stops (an unrouted net, a shape above M5),
+       the final session's stop on an unrouted net, and the mask compare
+       on an unreadable or unequal stream had not been seen to fail on a
+       committed bad input.
+     - minor
+     - Cases of a few cells go through the ECO stage's own steps, and the
+       mask compare takes the list of masks that may change and fails on
+       any other that differs. The release run passes it M2 to M5 and V1
+       to V4.
+     - ``make metal-eco-stop-cases`` (a port over its driver's pin leaves
+       a net unrouted, a port on M6 takes a net above M5, an unwired net
+       left off the list stops the final session) and ``make
+       gds-masks-cases`` (M6, M1 or a base layer changed, a stream cut
+       short, an unknown layer name), both in CI

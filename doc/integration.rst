@@ -408,3 +408,62 @@ other way of telling a ghost from a target. Where ghosts must not be
 scored on such a layout, the detection source must leave them out of the
 stream. ID is constant for a layout and no reset changes it, so one read
 after power-up is enough.
+
+12 Speed grade at 1.6 GHz in the compact outline
+================================================
+
+The compact 1.6 GHz grade (``rmm_compact_1600``) has the ports, registers,
+function and supply pins of the block, the clocks and port budgets of the
+grade of section 9, and the die and every pin of the compact derivative of
+section 10 as released in release 1.4: each pin at the same position, on
+the same layer and in the same order, and both clocks entering on M5 at
+the south edge, 3.9 um (``clk``) and 4.9 um (``axil_clk``) from the west
+die edge. It takes the SoC's smaller slot in place of the 1.44 GHz
+derivative where the radar clock spine runs at 1.6 GHz. ID reads REV = 0,
+so a detection of RCS class 15 is scored like any other (section 11). The
+grade's hand-off views are written by the same make targets into
+``build/rmm_compact_1600/build/rmm/views``.
+
+The table below gives the grade's port timing by interface against the
+budgets of section 9, from the views of run 18b (setup at SS, hold at FF,
+extracted parasitics of the flow).
+
+=========  =========  =========  =======  ===========  ==========
+Interface  Direction  Clock      Budget   Setup, SS    Hold, FF
+=========  =========  =========  =======  ===========  ==========
+s_det\_    input      clk        280 ps   +14.4 ps     +19.6 ps
+s_det\_    output     clk        280 ps   +113.8 ps    +46.2 ps
+s_map\_    input      clk        350 ps   +8.4 ps      +4.0 ps
+s_map\_    output     clk        350 ps   +89.2 ps     +37.7 ps
+m_res\_    input      clk        350 ps   +7.5 ps      +6.4 ps
+m_res\_    output     clk        350 ps   +41.8 ps     +22.8 ps
+s_axil\_   input      axil_clk   625 ps   +88.7 ps     +15.1 ps
+s_axil\_   output     axil_clk   625 ps   +308.3 ps    +47.6 ps
+=========  =========  =========  =======  ===========  ==========
+
+As in the grade of section 9, the map input keeps the least at both
+corners, and ``m_res_tready`` little more, so an SoC that drives either
+later than its 350 ps budget or earlier than 0 ps would break this layout
+first. The note of section 9 on driving ``m_res_tready`` to a known value
+holds for this layout too, since it carries the same RTL patch.
+
+The table below gives the power on the testbench's workload at TT and the
+static drop of the compact grade beside the other layouts, from the
+sign-off of runs 04, 09, 16 and 18b. The SRAM power figure of both grades
+is 2.78 mW a macro. All are estimates on the kit's abstract SRAM model.
+
+==================================  ===========  ===========  ============  =============
+Figure                              Release 1.0  1.6 GHz      Compact base  Compact grade
+                                                 grade        (1.4)
+==================================  ===========  ===========  ============  =============
+Total power                         178.4 mW     198.9 mW     178.3 mW      200.1 mW
+SRAM macros                         130.9 mW     145.0 mW     130.9 mW      145.0 mW
+Clock network                       13.9 mW      17.0 mW      14.2 mW       17.3 mW
+Leakage, included above             2.7 mW       2.7 mW       2.7 mW        2.7 mW
+Static drop, worst rail             1.26 %       1.26 %       1.38 %        1.51 %
+==================================  ===========  ===========  ============  =============
+
+The SoC's drop budget must allow for 1.51 % with the compact grade. Its
+power is 12.2 % above the compact base's, against 11.5 % between the two
+grades in release 1.0's outline: the denser floor's clock network and the
+spare flops' clock pins take 0.3 mW more than in the grade of section 9.

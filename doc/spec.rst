@@ -1182,6 +1182,7 @@ Configuration          Layout                                      REV  RCS clas
 ``rmm_1600``           1.6 GHz grade, release 1.2                  0    scored like any class
 ``rmm_compact``        compact derivative, base as released        0    scored like any class
 ``rmm_compact_eco``    compact derivative after release 1.4's ECO  1    dropped at the gate
+``rmm_compact_1600``   1.6 GHz grade in the compact outline        0    scored like any class
 =====================  ==========================================  ===  =====================
 
 The gate decides at edge 4 from the difference loaded at edge 3 and has no
@@ -1226,3 +1227,81 @@ order, outline, base layers and clock tree to the routed base layout of
 changes only the masks up to M5 and V4. No cell is added, removed, resized
 or moved, and only the nets that the patch needs are routed again. The
 base's netlist must fail the patched bench on a detection of class 15.
+
+21 Speed grade at 1.6 GHz in the compact outline
+================================================
+
+The SoC revision whose radar clock spine runs at 1.6 GHz also has the
+smaller slot, so the 1.6 GHz grade of section 18 is laid out again in the
+outline and pins of the compact derivative of section 19. Its locked
+limits are ``signoff/rmm_compact_1600.limits.toml``, those of the grade
+with the die-area goal of the compact derivative, and its sign-off
+configuration is ``signoff/rmm_compact_1600.toml`` (name
+``rmm_compact_1600``).
+
+21.1 What binds
+---------------
+
+The grade keeps the function of release 1.1 cycle for cycle, and its
+design is the release 1.1 RTL, which it synthesizes with the grade's patch
+(section 18.2, item 1). The clocks, constraints and port budgets are those
+of section 18.1, and uncertainty, derates, corners, the insertion delay,
+skew and clock slew limits, the Vt mix, the IR-drop limit and the routing
+layers are those of the block. The SRAM power used for the drop is 2.78 mW
+a macro. The outline is that of section 19.1, 288.576 x 192.240 um, and
+every pin keeps the position, layer and order that it has in the compact
+base of release 1.4, with both clocks entering at the southwest corner, so
+the grade drops into the SoC's smaller slot in place of the 1.44 GHz
+derivative. The sign-off holds the ports, the pins, their order and the
+outline to the routed layout of ``rmm_compact``. The layout carries the
+spare set of section 20 by the same rules, so that a metal-only change can
+be made on it later; no such change is part of the grade, and ID reads
+REV = 0.
+
+21.2 Implementation
+-------------------
+
+The grade builds in a tree of its own, ``build/rmm_compact_1600``. Its
+stage scripts and settings are gathered from three folders in order, each
+later one taking precedence: the compact outline's (floorplan, density,
+spare cells, leaf-net split), the grade's of section 18.2 (pins kept from a
+layout, port clock gates, port flip-flops and buffers, 5 ps of hold
+margin, setup repair on the extracted routed layout) and its own. Its own
+settings take the pins from the compact base's layout after scan
+stitching, and its one step of its own sizes clock gates: a gate whose
+output net has a pin above 55 ps of slew at SS on placement estimates
+takes the next drive of its threshold, since the grade's placement takes
+some of lane 0's registers to the middle of the die, away from their gates
+(runs/18_compact_grade_closure.rst).
+
+21.3 The stream-input trade
+---------------------------
+
+The stream inputs are where setup at SS and hold at FF meet on the same
+paths. Retimed at 625 ps, the compact base's worst map path reads -37.7 ps
+at SS, through six padding cells worth 197.0 ps at SS and 81.8 ps at FF,
+while it keeps +48.8 ps of hold at FF (runs/17_compact_grade_derivation.rst).
+A port launch has no clock to output, so a faster capture flip-flop gains
+little, and the capture register is clocked about 50 ps early against the
+budget's reference in the setup check at SS and about 32 ps late in the
+hold check at FF, mostly from the tree's derates. What gives setup back is
+therefore the padding itself. The padding cells give 2.42 to 2.47 ps at SS
+for each ps at FF in RVT and 2.10 to 2.16 in SLVT, derates included, and
+trimming each map path's padding to 5 ps of hold at FF predicts +41.5 ps
+for the class. The grade's repair of setup before hold on the extracted
+routed layout took the worst map path to three padding cells and +8.4 ps
+at SS, with the class's hold at FF down to +4.9 ps on other words.
+
+21.4 Figures
+------------
+
+The grade's development sign-off (run 18b) gave +5.95 ps of setup at SS
+and +4.91 ps of hold at FF in the functional mode, 200.1 mW on the
+workload at TT (145.0 mW of it in the SRAM macros) and 1.51 % of static
+drop on the worst rail. The clock tree's insertion delay is 323.2 ps and
+its skew 40.5 ps over every sink at SS, and the clock slew at most 54.1 ps
+at SS, 45.0 ps at TT and 42.6 ps at FF, in both modes. 10.0 % of the cells
+are SLVT. The 194 spare groups hold 254.6 um2 of cells, 2.07 % of the cell
+area, and every placed cell lies within 9.77 um of one. The power, the
+drop and every path through an SRAM rest on the kit's typical-only abstract
+SRAM model and are estimates.
