@@ -614,3 +614,17 @@ is named by its plusarg.
        left off the list stops the final session) and ``make
        gds-masks-cases`` (M6, M1 or a base layer changed, a stream cut
        short, an unknown layer name), both in CI
+   * - RF-19
+     - The rows of ``rmm_compact_eco`` in runs/signoff.csv came from the
+       development build of run 15c, and both record runs of run 16 ended
+       SIGNOFF FAIL on a routing rule-check tile that timed out while
+       another build loaded the machine.
+     - minor
+     - After the release run of release 1.5, each of the six
+       configurations was recorded from that run's build, one at a time
+       with nothing else on the machine, with the sign-off's checks of
+       bench, size, placement, routing, power, slack, constraints and
+       exceptions.
+     - runs/19_release_1_5.rst, section 3: six record runs, each with
+       SIGNOFF PARTIAL and its routing check passed, and the release
+       run's ``record`` check of each configuration

@@ -425,7 +425,7 @@ grade's hand-off views are written by the same make targets into
 ``build/rmm_compact_1600/build/rmm/views``.
 
 The table below gives the grade's port timing by interface against the
-budgets of section 9, from the views of run 18b (setup at SS, hold at FF,
+budgets of section 9, from the views of run 19 (setup at SS, hold at FF,
 extracted parasitics of the flow).
 
 =========  =========  =========  =======  ===========  ==========
@@ -449,7 +449,7 @@ holds for this layout too, since it carries the same RTL patch.
 
 The table below gives the power on the testbench's workload at TT and the
 static drop of the compact grade beside the other layouts, from the
-sign-off of runs 04, 09, 16 and 18b. The SRAM power figure of both grades
+sign-off of runs 04, 09, 16 and 19. The SRAM power figure of both grades
 is 2.78 mW a macro. All are estimates on the kit's abstract SRAM model.
 
 ==================================  ===========  ===========  ============  =============

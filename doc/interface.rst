@@ -282,8 +282,8 @@ Bits    Field   Value
 ======  ======  ===============================================================
 3:0     R       lane count, 5 as built
 7:4     REV     0 on every base layout as released (``rmm``, ``rmm_eco``,
-                ``rmm_1600`` and ``rmm_compact``), 1 after release 1.4's ECO
-                (``rmm_compact_eco``)
+                ``rmm_1600``, ``rmm_compact`` and ``rmm_compact_1600``), 1
+                after release 1.4's ECO (``rmm_compact_eco``)
 15:8            0
 31:16           0x524D ("RM")
 ======  ======  ===============================================================

@@ -1295,8 +1295,9 @@ at SS, with the class's hold at FF down to +4.9 ps on other words.
 21.4 Figures
 ------------
 
-The grade's development sign-off (run 18b) gave +5.95 ps of setup at SS
-and +4.91 ps of hold at FF in the functional mode, 200.1 mW on the
+The grade's sign-off in the release run of release 1.5 (run 19, equal to
+run 18b) gave +5.95 ps of setup at SS and +4.91 ps of hold at FF in the
+functional mode, 200.1 mW on the
 workload at TT (145.0 mW of it in the SRAM macros) and 1.51 % of static
 drop on the worst rail. The clock tree's insertion delay is 323.2 ps and
 its skew 40.5 ps over every sink at SS, and the clock slew at most 54.1 ps

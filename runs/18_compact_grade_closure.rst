@@ -159,6 +159,11 @@ Pin channels             65 %    93 %    56 %    61 %    89 %    54 %
 Centre channel           89 %    95 %    76 %    97 %    99 %    85 %
 =======================  ======  ======  ======  ======  ======  ======
 
+Run 18a's global placement and placement are those of run 18b byte for
+byte, since its one change comes after the tree, and its global route read
+98 %, 99 % and 86 % of M2, M3 and M4 in the centre channel, with the same
+23 tracks of overflow.
+
 The centre channel carries more wire in the grade than in the base with
 the same cell area, since the grade's placement spreads lane 0's and lane
 1's logic across it (section 1). The global route ended with 23 tracks of

@@ -45,6 +45,10 @@ Run   Commit   Stage reached         Lanes  WNS    TNS     Hold SS/FF   Overflow
 15b   dee1746  metal ECO [11]        5      +31.0  0       26.3 / 10.0  -         0     -
 15c   dee1746  whole sign-off [11]   5      +32.0  0       25.7 / 8.6   -         0     12,199 [3]
 16    55ffd61  whole sign-off [12]   5      +32.0  0       25.7 / 8.6   -         0     12,199 [3]
+17    f2ec427  retimed [13]          5      -36.4  -2,950  - / 10.1     -         -     -
+18a   f7896dd  slack sign-off [14]   5      +4.4   0       - / 4.5      23 [15]   0     -
+18b   f7896dd  whole sign-off [14]   5      +5.9   0       12.9 / 4.9   23 [15]   0     12,315 [3]
+19    1670c19  whole sign-off [16]   5      +5.9   0       12.9 / 4.9   23 [15]   0     12,315 [3]
 ====  =======  ====================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
@@ -68,7 +72,16 @@ of commit 32a5ef1. [11] release 1.4's metal ECO on the base of run 14b;
 run 15b gives the flow's views of the ECO layout, run 15c its sign-off.
 [12] release 1.4: ``rmm``, ``rmm_eco``, ``rmm_1600``, ``rmm_compact`` and
 ``rmm_compact_eco`` from a clean clone under the release bars; the figures
-are those of ``rmm_compact_eco``.
+are those of ``rmm_compact_eco``. [13] the compact base of run 16 retimed
+at 625.0 ps by path class, with the stream inputs' padding trade. [14] the
+1.6 GHz grade in the compact outline, built on the working tree that
+became commit f7896dd; run 18a's clock slew missed the project's 60 ps
+limit, and it ran only the sign-off's timing checks. [15] tracks over
+capacity at the end of global routing, at the north edge of lane 0's west
+pin channel. [16] release 1.5: ``rmm``, ``rmm_eco``, ``rmm_1600``,
+``rmm_compact``, ``rmm_compact_eco`` and ``rmm_compact_1600`` from a clean
+clone under the release bars; the figures are those of
+``rmm_compact_1600``.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
@@ -86,28 +99,38 @@ configurations from a clean clone), 13_release_record.rst (the release
 run repeated, and the rows of signoff.csv recorded from its build),
 14_spare_base.rst (spare cells in the compact base and its closure),
 15_metal_eco.rst (release 1.4's metal ECO: derivation, stage and sign-off,
-failed tries too) and 16_release_1_4.rst (the sign-off of the five
+failed tries too), 16_release_1_4.rst (the sign-off of the five
 configurations from a clean clone, and the rows of signoff.csv recorded
-from its build).
+from its build), 17_compact_grade_derivation.rst (the compact base
+retimed at 1.6 GHz, by path class, with the stream inputs' setup and hold
+trade), 18_compact_grade_closure.rst (the compact grade's closure runs,
+the failed one too, with the centre channel's density and routing demand)
+and 19_release_1_5.rst (the sign-off of the six configurations from a
+clean clone, and the rows of signoff.csv recorded from its build, one
+configuration at a time).
 
-The rows of signoff.csv of ``rmm_compact`` and ``rmm_compact_eco`` come
-from the build of run 16 by ``signoff run --record`` with the sign-off's
-checks of bench, size, placement, routing, power, slack, constraints and
-exceptions, since ``--record`` does not combine with the release bars. The
-rows of ``rmm``, ``rmm_eco`` and ``rmm_1600`` were recorded from the build
-of run 13 and equal the figures of run 16's sign-off of each, row by row
-(runs/16_release_1_4.rst, section 3). Before release 1.3, the rows of
-``rmm`` came from run 04, those of ``rmm_eco`` from a development build of
-the sources of run 05, those of ``rmm_1600`` from run 07h and those of
-``rmm_compact`` from run 11c.
+The rows of signoff.csv of all six configurations come from the build of
+run 19, the release run of release 1.5, by ``signoff run --record`` with
+the sign-off's checks of bench, size, placement, routing, power, slack,
+constraints and exceptions, one configuration at a time with nothing else
+on the machine, since ``--record`` does not combine with the release bars
+(runs/19_release_1_5.rst, section 3). Before release 1.5, the rows of
+``rmm``, ``rmm_eco`` and ``rmm_1600`` came from run 13, those of
+``rmm_compact`` from run 16 and those of ``rmm_compact_eco`` from run 15c;
+before release 1.3, those of ``rmm`` came from run 04, those of
+``rmm_eco`` from a development build of the sources of run 05, those of
+``rmm_1600`` from run 07h and those of ``rmm_compact`` from run 11c. The
+first rows of ``rmm_compact_1600`` came from run 18b.
 
-The files in excerpts/ (``rmm``), excerpts_1600/, excerpts_compact/ and
-excerpts_compact_eco/ come from run 16 and name it in their first line.
-Those of the sign-off come from ``make excerpts``
+The files in excerpts/ (``rmm``), excerpts_1600/, excerpts_compact/,
+excerpts_compact_eco/ and excerpts_compact_1600/ come from run 19 and name
+it in their first line. Those of the sign-off come from ``make excerpts``
 (scripts/signoff_excerpts.py) and the sign-off's log and report, the timing
-and Vt mix reports of excerpts/ from ``make views`` (flow/view_timing.tcl,
-scripts/vt_mix.py), and the spare map, route and masks reports of
-excerpts_compact_eco/ from ``make compact-eco-apply`` and ``make
-compact-eco-masks``. layout.png, layout_compact.png and
-layout_compact_eco.png come from ``make layout-picture`` and ``make
-compact-eco-views`` (scripts/layout_picture.py) in run 16.
+and Vt mix reports of excerpts/ and excerpts_compact_1600/ from ``make
+views`` (flow/view_timing.tcl, scripts/vt_mix.py), and the spare map,
+route and masks reports of excerpts_compact_eco/ from ``make
+compact-eco-apply`` and ``make compact-eco-masks``. layout.png,
+layout_compact.png, layout_compact_eco.png and layout_compact_1600.png come
+from ``make layout-picture`` and ``make compact-eco-views``
+(scripts/layout_picture.py), the first three in run 16 and the last in
+run 19, which gave the first three again byte for byte.
