@@ -127,7 +127,10 @@ steps on commit f7896dd, which first ran the compact grade's flow, in
 1,636 s, its last 10 minutes beside this run's builds. The compact grade
 adds eight steps (its function, stitch, flow with checks, derivation,
 early check, proof, own tests and cases), which run beside the compact
-derivative's, so CI stays near 30 minutes with six flows.
+derivative's, so CI stays near 30 minutes with six flows. On commit
+11a707e, which adds this record to the release commit's build files
+unchanged, CI passed its 38 steps in 1,662 s with nothing else on the
+machine.
 
 4 Not judged
 ============
