@@ -261,6 +261,22 @@ def check(arguments):
         for kind in members:
             by_kind[region][kind.rstrip("0123456789")] += 1
 
+    # Spares that a metal ECO took, which read and drive functional nets
+    taken = set()
+    if arguments.taken:
+        try:
+            taken = {line.split()[0] for line in open(arguments.taken) if line.strip()}
+        except OSError as error:
+            raise CannotRun(f"cannot read {arguments.taken}: {error.strerror}")
+        spares = {name for members in groups.values() for name in members.values()}
+        for name in sorted(taken - spares):
+            failures.append(f"{name} is listed as taken and is no spare cell")
+        for name in sorted(taken & spares):
+            master = cells[name][0]
+            driven = [net for pin, net in pin_nets[name].items() if pin in outputs[master]]
+            if not driven or not any(inst != name for net in driven for inst, _ in nets[net]):
+                failures.append(f"{name} is listed as taken and drives nothing")
+
     # Connections
     spare_flops = []
     for group, members in sorted(groups.items()):
@@ -270,6 +286,8 @@ def check(arguments):
             failures.append(f"group {group} has no tie-low net")
         for kind, name in members.items():
             master = cells[name][0]
+            if name in taken:
+                continue
             for pin, net in pin_nets[name].items():
                 if pin in outputs[master]:
                     if kind == "tielo" and pin == TIE_OUTPUT:
@@ -336,6 +354,7 @@ def check(arguments):
               f"groups                  {len(groups):>8}",
               f"spare cells             {sum(len(m) for m in groups.values()):>8}",
               f"spare area (um2)        {total_area:>8.1f}",
+              f"taken by a metal ECO    {len(taken):>8}",
               f"placed cells measured   {measured:>8}",
               f"largest distance (um)   {worst:>8.2f}  ({worst_cell})",
               "",
@@ -364,6 +383,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain report of the stitch")
     parser.add_argument("--max-distance", type=float, default=10.5, help="um from a cell to a group")
     parser.add_argument("--list-flops", type=int, default=8)
+    parser.add_argument("--taken", help="file of the spares that a metal ECO took, one a line")
     parser.add_argument("--report")
     arguments = parser.parse_args()
     try:

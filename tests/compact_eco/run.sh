@@ -20,7 +20,8 @@ runs=(
   "+test=read_hold +seed=37"
   "+test=revision +seed=41"
 )
-period="+period_ns=0.6944"
+# The grade runs the bench at its own period
+period="+period_ns=${PERIOD_NS:-0.6944}"
 
 fail() {
   echo "FAIL: $*"
