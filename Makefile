@@ -27,6 +27,7 @@ include tests/xstate_ready/xstate_ready.mk
 include flow/rmm_compact/compact.mk
 include flow/rmm_compact/compact_eco.mk
 include flow/rmm_compact_1600/compact_1600.mk
+include flow/rmm_compact_1600/compact_1600_eco.mk
 endif
 
 # The early check runs on the placed layout once the flow names it in
@@ -70,11 +71,12 @@ ci:
 
 # The whole sign-off rebuilds every stage from a clean build folder: release
 # 1.0, its ECO (release 1.1), the 1.6 GHz grade, the compact derivative with
-# its spare cells and its metal ECO (release 1.4), and the 1.6 GHz grade in
-# the compact outline (release 1.5), with the project's own checks of each.
+# its spare cells and its metal ECO (release 1.4), the 1.6 GHz grade in the
+# compact outline (release 1.5) and its metal ECO (release 1.6), with the
+# project's own checks of each.
 # The grade and the compact layouts build side by side, each make serial in
 # its own process, with a log of its own. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv with their figures. The six configurations run one after
+# runs/signoff.csv with their figures. The seven configurations run one after
 # the other, and any one failing fails the target.
 SIGNOFF_FLAGS ?=
 
@@ -82,11 +84,11 @@ SIGNOFF_FLAGS ?=
 
 signoff-grade: grade grade-checks gr1-proof grade-xstate-ready
 
-signoff-compact: compact compact-checks compact-eco compact-grade compact-grade-checks
+signoff-compact: compact compact-checks compact-eco compact-grade compact-grade-checks compact-grade-eco
 
 signoff:
 	rm -rf $(LAYOUT_DIR) $(ECO_DIR) $(GRADE_DIR) $(GRADE_SRC) $(COMPACT_DIR) $(COMPACT_ECO_DIR) $(COMPACT_GRADE_DIR) \
-	    $(COMPACT_GRADE_FLOW)
+	    $(COMPACT_GRADE_FLOW) $(COMPACT_GRADE_ECO_DIR)
 	$(MAKE) synth
 	$(MAKE) final gds handoff layout-check density clock-report-final route-check layout-picture
 	$(MAKE) equiv-final
@@ -106,4 +108,5 @@ signoff:
 	signoff run signoff/rmm_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_compact_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rmm_compact_1600.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rmm_compact_1600_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -50,6 +50,10 @@ grade_steps() {
 # detailed routing with the spare cells and the views, its early check, its
 # equivalence proof and its own checks. It reads the compact base's layout
 # after scan stitching, and runs beside the compact derivative from then on.
+# Release 1.6's metal ECO follows on its routed layout: the patched bench,
+# the ECO stage with its timing stop and compare, the proof of its netlist,
+# the change's cases and the layout checks. The stream compare of the masks
+# takes minutes and is left to make signoff.
 compact_grade_steps() {
     step compact_grade_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
         signoff run signoff/rmm_compact_1600.toml --only lock,design,bench --out build/signoff/ci_compact_grade_function
@@ -58,6 +62,13 @@ compact_grade_steps() {
     step compact_grade_equivalence "" make compact-grade-equiv
     step compact_grade_own_tests "^[0-9]+ passed, 0 failed" make compact-grade-own-tests
     step compact_grade_cases "" make port-padding-cases
+    step compact_grade_eco_function "^SIGNOFF (PARTIAL|OPEN|PASS)" \
+        bash -c "make compact-grade-eco-sources && signoff run signoff/rmm_compact_1600_eco.toml --only lock,design,bench --out build/signoff/ci_compact_grade_eco_function"
+    step compact_grade_eco_layout "^compare: PASS" make compact-grade-eco-views
+    step compact_grade_eco_equivalence "" make compact-grade-eco-equiv
+    step compact_grade_eco_own_tests "^[0-9]+ passed, 0 failed" make compact-grade-eco-own-tests
+    step compact_grade_eco_checks "SPARES PASS" make compact-grade-eco-checks compact-grade-eco-timing
+    step compact_grade_eco_cases "" make metal-eco-timing-cases slack-moves-cases port-models-cases eco-report-cases
 }
 
 # The compact derivative: its function, its flow through detailed routing
