@@ -55,6 +55,20 @@ rmm_compact_1600,setup_slack_ns,0.005946
 rmm_compact_1600,synth_cells,58903
 rmm_compact_1600,timed_endpoints,67838
 rmm_compact_1600,wire_length_um,683353
+rmm_compact_1600_eco,bench_stall_pct,71.56
+rmm_compact_1600_eco,bench_throughput_pct,100
+rmm_compact_1600_eco,cell_area_um2,12315.5
+rmm_compact_1600_eco,core_area_um2,53011.5
+rmm_compact_1600_eco,die_area_um2,55475.9
+rmm_compact_1600_eco,excepted_endpoints,0
+rmm_compact_1600_eco,exceptions,2
+rmm_compact_1600_eco,hold_slack_ns,0.004993
+rmm_compact_1600_eco,period_ns,0.625
+rmm_compact_1600_eco,power_mw,200.081
+rmm_compact_1600_eco,setup_slack_ns,0.005932
+rmm_compact_1600_eco,synth_cells,58855
+rmm_compact_1600_eco,timed_endpoints,67838
+rmm_compact_1600_eco,wire_length_um,683418
 rmm_compact_eco,bench_stall_pct,71.56
 rmm_compact_eco,bench_throughput_pct,100
 rmm_compact_eco,cell_area_um2,12198.7
