@@ -18,7 +18,10 @@ RF-15 and RF-16 in the records of release 1.3. ME-1 to ME-4 were found in
 the plan of release 1.4's spare cells and metal-only ECO before its first
 run. CG-1 and CG-2 were found in the plan of the 1.6 GHz grade in the
 compact outline before its first run, and RF-17 to RF-19 in the views,
-checks and records of release 1.4. The table below gives each
+checks and records of release 1.4. EG-1 to EG-3 were found in the plan of
+release 1.6's metal-only ECO on the compact grade before its first run, and
+RF-20 and RF-21 in the README and records of release 1.5. The table below
+gives each
 fault with its failing case, its severity, the fix and the test or run that
 covers it. Every cover listed has been run. A bench run
 is named by its plusarg.
@@ -628,3 +631,71 @@ is named by its plusarg.
      - runs/19_release_1_5.rst, section 3: six record runs, each with
        SIGNOFF PARTIAL and its routing check passed, and the release
        run's ``record`` check of each configuration
+   * - EG-1
+     - Release 1.4's edit session, run on the compact grade, would time
+       the ECO with the 1.44 GHz constraints, ideal clocks and setup alone
+       (69.4 ps optimistic on the class path, 138.8 ps on the AXI4-Lite
+       address paths through the REV gate), never read hold at FF, slew or
+       load, and stop on nothing before the route.
+     - serious
+     - The grade's stage times the edited layout in the grade's tree with
+       its constraints and propagated clocks, setup at SS and hold at FF
+       in a session each, with the slack, slew and load of every new and
+       tapped net and the libraries' limits, and stops before the route on
+       any negative slack or missed limit. The order is map, connect and
+       time, map again with a spare buffer where needed, then route.
+     - runs/20_compact_grade_eco_derivation.rst, section 5 (worst +57.6 ps
+       at SS and +21.6 ps at FF on placement estimates); ``make
+       metal-eco-timing-cases`` (setup at SS, hold at FF and a 200 fF load
+       each stop the step), in CI
+   * - EG-2
+     - A class copy far from the gate would leave a spare NOR2x1 driving a
+       net of about 166 um past its slew limit, with the mapped gates
+       stretched along it.
+     - serious
+     - The class copy's place is read first, and past about 60 um the
+       decode takes explicit aims beside it and a spare BUFx2 drives the
+       long net. The grade's lane 0 class flops lie about 23 um from the
+       gate's inlier AND, so the spares are taken at the mean of their
+       pins and no buffer is needed.
+     - runs/20_compact_grade_eco_derivation.rst, sections 2 and 5 (places,
+       spare map, slews of 24 to 67 ps at SS); the sign-off's electrical
+       check of ``rmm_compact_1600_eco`` in the release run
+   * - EG-3
+     - Release 1.4's design file carries 0.6944 and 1.3888 ns and the
+       release's constraints, and its fault patch names release 1.4's
+       source copy, so the planted bug would land where the grade's ECO
+       does not read it.
+     - serious
+     - ``rmm_compact_1600_eco`` has its own design file with the grade's
+       clocks and constraints (``eco/compact_1600/design.json``), its own
+       source copy and a synthesis copy with the grade's patch, and a
+       fault patch naming its own copy
+       (``tests/cases/compact_1600_eco_no_drop.patch``).
+     - The sign-off's design, bench and faults checks of
+       ``rmm_compact_1600_eco`` (the fault fails ``+test=edges +seed=7``)
+   * - RF-20
+     - The README carried every release's history in prose (504 lines),
+       so the hand-off reader met a page of history before the state of
+       the layout that it takes.
+     - minor
+     - The README keeps what the block is, the picture, the status of each
+       layout with the commit its figures come from, the targets table,
+       building and testing and the documents. The releases' changes,
+       runs, verdicts and figures moved to release notes
+       (``doc/releases.rst``), and the own checks' descriptions to the Own
+       checks document (``doc/checks.rst``).
+     - A script run once at the cut found every number and commit of
+       release 1.5's README in the new README, release notes or Own checks
+       document; docutils reads all three without a warning
+   * - RF-21
+     - Run 18 named the AXI4-Lite address to read data path as the worst
+       setup path at +5.30 ps, while the views' report gives that path
+       +88.7 ps and their worst, +5.30 ps, ends at a scan input of the map
+       delay line, where the sign-off's worst (+5.95 ps) also ends.
+     - minor
+     - The record of run 18 names the worst path of each source from its
+       own report, with a note of the correction, and later records do
+       the same.
+     - runs/18_compact_grade_closure.rst, section 2; runs/21 and 22, which
+       name the views' and the sign-off's worst paths apart

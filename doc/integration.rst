@@ -467,3 +467,61 @@ The SoC's drop budget must allow for 1.51 % with the compact grade. Its
 power is 12.2 % above the compact base's, against 11.5 % between the two
 grades in release 1.0's outline: the denser floor's clock network and the
 spare flops' clock pins take 0.3 mW more than in the grade of section 9.
+
+13 Metal revision of the compact grade
+======================================
+
+Release 1.6 changes the compact grade of section 12 in metal only, with its
+ports, registers, outline, pins, supply pins, clocks and port budgets. On
+that layout (``rmm_compact_1600_eco``) a detection of RCS class 15 is
+dropped at the gate, and ID reads REV = 1, as on the layout of section 11;
+the note of section 11 on reading REV holds for it. The ECO's hand-off
+views are written by the same make targets into
+``build/rmm_compact_1600_eco/layout/views``.
+
+The Liberty models of the two layouts, from which the SoC times the block,
+agree within 0.5 ps on every arc at SS and at FF but two groups, and the
+``m_res_`` arcs within 0.01 ps. The read address setup arcs move by up to
+29.6 ps at SS and 11.4 ps at FF, since ``s_axil_araddr[11:2]`` feed the
+word-0 decode that the REV gate taps, and read data bit 10's clock to
+output moves by 1.21 ps at SS and 0.52 ps at FF, from the coupling of that
+decode's new wiring (runs/21_compact_grade_eco.rst, section 4).
+
+The table below sets the port timing of the two layouts' views by
+interface against the budgets of section 9, setup at SS and hold at FF.
+Each layout's budgets count from the register nearest its own mean clock
+arrival, and the two layouts choose different ones (design review item
+RF-17), which moves the single-bit stream outputs by up to 25.5 ps; the
+models above are the figures to time against.
+
+=========  =========  =========  =======  ===========  ===========  ==========  ==========
+Interface  Direction  Clock      Budget   Setup, SS    Setup, SS    Hold, FF    Hold, FF
+                                          grade        ECO          grade       ECO
+=========  =========  =========  =======  ===========  ===========  ==========  ==========
+s_det\_    input      clk        280 ps   +14.4 ps     +14.8 ps     +19.6 ps    +19.8 ps
+s_det\_    output     clk        280 ps   +113.8 ps    +139.3 ps    +46.2 ps    +52.9 ps
+s_map\_    input      clk        350 ps   +8.4 ps      +8.7 ps      +4.0 ps     +4.3 ps
+s_map\_    output     clk        350 ps   +89.2 ps     +114.6 ps    +37.7 ps    +44.5 ps
+m_res\_    input      clk        350 ps   +7.5 ps      +7.7 ps      +6.4 ps     +6.7 ps
+m_res\_    output     clk        350 ps   +41.8 ps     +37.7 ps     +22.8 ps    +23.1 ps
+s_axil\_   input      axil_clk   625 ps   +88.7 ps     +64.3 ps     +15.1 ps    +14.7 ps
+s_axil\_   output     axil_clk   625 ps   +308.3 ps    +307.2 ps    +47.6 ps    +47.2 ps
+=========  =========  =========  =======  ===========  ===========  ==========  ==========
+
+The AXI4-Lite inputs lose 24.4 ps of setup through the REV gate and keep
++64.3 ps. The table below gives the power on the workload at TT and the
+static drop of the two layouts, from the sign-off of run 19 and of run 21e,
+estimates on the kit's abstract SRAM model.
+
+==================================  =============  =============
+Figure                              Compact grade  Compact grade
+                                                   ECO
+==================================  =============  =============
+Total power                         200.1 mW       200.1 mW
+SRAM macros                         145.0 mW       145.0 mW
+Clock network                       17.3 mW        17.3 mW
+Leakage, included above             2.7 mW         2.7 mW
+Static drop, worst rail             1.51 %         1.50 %
+==================================  =============  =============
+
+The SoC's budgets for the compact grade hold for its metal revision.

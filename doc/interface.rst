@@ -94,9 +94,9 @@ Bits     Field      Format
 =======  =========  ======================================
 
 The RCS class takes part in the bonus of each scorer (Specification,
-section 1.2). On the layout of release 1.4's ECO, which reads REV = 1 in ID
-(section 4.4), class 15 marks a detection that the SoC's radar DSP takes
-for a multipath ghost. The gate drops such a detection exactly as one
+section 1.2). On the layouts of the ECOs of releases 1.4 and 1.6, which
+read REV = 1 in ID (section 4.4), class 15 marks a detection that the SoC's
+radar DSP takes for a multipath ghost. The gate drops such a detection exactly as one
 outside the threshold. It is counted in DETECTIONS and not in INLIERS, no
 lane scores it, and an ``s_det_tlast`` that it carries still ends the pass.
 The base layouts, which read REV = 0, score class 15 like any other class.
@@ -283,10 +283,25 @@ Bits    Field   Value
 3:0     R       lane count, 5 as built
 7:4     REV     0 on every base layout as released (``rmm``, ``rmm_eco``,
                 ``rmm_1600``, ``rmm_compact`` and ``rmm_compact_1600``), 1
-                after release 1.4's ECO (``rmm_compact_eco``)
+                after release 1.4's ECO (``rmm_compact_eco``) and release
+                1.6's ECO (``rmm_compact_1600_eco``)
 15:8            0
 31:16           0x524D ("RM")
 ======  ======  ===============================================================
+
+The table below gives the ID value and REV of each layout.
+
+==========================  ===============================================  ===========  ===
+Layout                      Description                                      ID           REV
+==========================  ===============================================  ===========  ===
+``rmm``                     release 1.0                                      0x524D_0005  0
+``rmm_eco``                 release 1.1                                      0x524D_0005  0
+``rmm_1600``                1.6 GHz grade, release 1.2                       0x524D_0005  0
+``rmm_compact``             compact derivative, base with spares             0x524D_0005  0
+``rmm_compact_eco``         compact derivative after release 1.4's ECO       0x524D_0015  1
+``rmm_compact_1600``        1.6 GHz grade in the compact outline             0x524D_0005  0
+``rmm_compact_1600_eco``    compact grade after release 1.6's ECO            0x524D_0015  1
+==========================  ===============================================  ===========  ===
 
 REV = 1 means that the gate drops detections of RCS class 15 (section 2.1).
 With REV = 0 they are scored like any other detection. A read response

@@ -401,9 +401,11 @@ testbench measure the forced stall share.
 
 The read-only ID register holds 0x524D ("RM") in bits 31:16, the metal
 revision REV in bits 7:4 and R in bits 3:0. REV is 0 on every base layout as
-released (``rmm``, ``rmm_eco``, ``rmm_1600`` and ``rmm_compact``) and 1 on
-the layout of release 1.4's ECO (``rmm_compact_eco``). ID therefore reads
-0x524D_0005 on the base layouts and 0x524D_0015 after the ECO. Software
+released (``rmm``, ``rmm_eco``, ``rmm_1600``, ``rmm_compact`` and
+``rmm_compact_1600``) and 1 on the layouts of the metal-only ECOs of
+release 1.4 (``rmm_compact_eco``) and release 1.6
+(``rmm_compact_1600_eco``). ID therefore reads 0x524D_0005 on the base
+layouts and 0x524D_0015 after either ECO. Software
 tells from REV whether detections of RCS class 15 are dropped at the gate
 (section 1.2).
 
@@ -1183,6 +1185,8 @@ Configuration          Layout                                      REV  RCS clas
 ``rmm_compact``        compact derivative, base as released        0    scored like any class
 ``rmm_compact_eco``    compact derivative after release 1.4's ECO  1    dropped at the gate
 ``rmm_compact_1600``   1.6 GHz grade in the compact outline        0    scored like any class
+``rmm_compact_1600_``  compact grade after release 1.6's ECO       1    dropped at the gate
+``eco``
 =====================  ==========================================  ===  =====================
 
 The gate decides at edge 4 from the difference loaded at edge 3 and has no
@@ -1306,3 +1310,51 @@ are SLVT. The 194 spare groups hold 254.6 um2 of cells, 2.07 % of the cell
 area, and every placed cell lies within 9.77 um of one. The power, the
 drop and every path through an SRAM rest on the kit's typical-only abstract
 SRAM model and are estimates.
+
+22 Metal revision of the compact grade
+======================================
+
+Release 1.6 makes the change of section 20 on the compact 1.6 GHz grade
+of section 21, as a metal-only ECO on the grade's spare cells. Its sign-off
+configuration is ``signoff/rmm_compact_1600_eco.toml`` (name
+``rmm_compact_1600_eco``), which includes the grade's locked limits and
+modes. ID reads REV = 1 on this layout, and a detection of RCS class 15 is
+dropped at the gate as in section 20.
+
+22.1 What binds
+---------------
+
+The function is that of section 20, cycle for cycle: the design is release
+1.1's RTL and bench with release 1.4's patches, and the netlist is the
+synthesis of that RTL with the grade's cycle-keeping patch (section 18.2,
+item 1). The clocks, constraints, port budgets and every limit are those of
+section 21.1. The sign-off holds the ports, pins, pin order, outline, base
+layers and clock tree to the grade's routed layout, and every shape on V5
+to V8 and M6 to M9, so the change respins the masks M2 to M5 and V1 to V4
+alone. No cell is added, removed, resized or moved, and at most 18 nets are
+routed again.
+
+22.2 What changed in metal
+--------------------------
+
+The change takes six of the grade's 2,328 spare cells, all at their lowest
+drive. The table below gives them.
+
+======================  =================  ==========================================
+Spare                   Function           Connection
+======================  =================  ==========================================
+NAND2, NAND2, NOR2      class 15           lane 0's stage-3 class bits, from the
+                                           inverters after their flops
+NOR2                    scored valid       the gate's stage-3 valid cleared by class
+                                           15, onto the inlier AND ahead of the stall
+                                           hold
+NOR2 and inverter       REV bit 4          the word-0 decode ORed into one term of
+                                           read value bit 4, ahead of the read-accept
+                                           hold
+======================  =================  ==========================================
+
+Lane 0's class flops lie about 23 um from the gate's inlier AND in the
+grade, so no spare buffer is needed on the class net. The class path keeps
++220.3 ps at SS and the REV gate's worst path, from the read address,
++64.3 ps, on extracted parasitics. The tie nets of the four spare groups
+taken are routed again, and the remaining 188 groups are as in the grade.

@@ -82,10 +82,21 @@ Static IR drop, worst rail            \-              1.51 %
 Router violations, DRC                0               0, 0
 ====================================  ==============  ==============
 
-The worst setup path is the AXI4-Lite address to read data path
-(``s_axil_araddr[10]`` to ``registers.s_axil_rdata[1]``), as in release
-1.0's outline (design review item SG-4), and the worst hold path at FF is
-a map word path (``s_map_tdata[68]`` to word 68 of FIFO entry 2). The
+The worst setup path at SS ends at the scan input of
+``ingress.map_delay[1].data[57]``: the flow's views give it +5.30 ps in
+their timing report (``views/timing_func_slow.rpt``, clock group ``clk``),
+and the sign-off gives ``scan_in[5]`` to that pin +5.95 ps in its worst
+setup path (runs/excerpts_compact_1600/setup_func_SS.rpt). The worst
+AXI4-Lite address to read data path (``s_axil_araddr[10]`` to
+``registers.s_axil_rdata[1]``) has +88.7 ps at SS in the views' report.
+The worst hold path at FF is a map word path (``s_map_tdata[68]`` to word
+68 of FIFO entry 2).
+
+Correction (release 1.6, design review item RF-21). This record first
+named the AXI4-Lite address to read data path as the worst setup path, at
+the views' worst figure of +5.30 ps. Neither report gives that path that
+figure; the paragraph above names the worst path of each source from its
+own report. The
 sign-off's port-register figure, 26.7 ps,
 is within its 5 % limit of 31.25 ps. The project's checks of the final
 layout passed: the clock trees in the shift mode at SS, TT and FF (the

@@ -49,6 +49,13 @@ Run   Commit   Stage reached         Lanes  WNS    TNS     Hold SS/FF   Overflow
 18a   f7896dd  slack sign-off [14]   5      +4.4   0       - / 4.5      23 [15]   0     -
 18b   f7896dd  whole sign-off [14]   5      +5.9   0       12.9 / 4.9   23 [15]   0     12,315 [3]
 19    1670c19  whole sign-off [16]   5      +5.9   0       12.9 / 4.9   23 [15]   0     12,315 [3]
+20    45e7aea  edit, timed [17]      5      -      -       - / -        -         -     -
+21a   45e7aea  metal ECO [17]        5      -      -       - / -        -         0     -
+21b   dev      metal ECO [17]        5      -      -       - / -        -         516   -
+21c   45e7aea  metal ECO [17]        5      -      -       - / -        -         0     -
+21d   45e7aea  metal ECO, views      5      +5.6   0       14.0 / 4.3   -         0     -
+                 [17]
+21e   45e7aea  whole sign-off [17]   5      +5.9   0       12.9 / 5.0   -         0     12,315 [3]
 ====  =======  ====================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
@@ -81,7 +88,13 @@ capacity at the end of global routing, at the north edge of lane 0's west
 pin channel. [16] release 1.5: ``rmm``, ``rmm_eco``, ``rmm_1600``,
 ``rmm_compact``, ``rmm_compact_eco`` and ``rmm_compact_1600`` from a clean
 clone under the release bars; the figures are those of
-``rmm_compact_1600``.
+``rmm_compact_1600``. [17] release 1.6's metal ECO on the compact grade of
+run 19, in the development build of commit 45e7aea; run 20 timed only the
+patch's nets on placement estimates (worst +57.6 ps at SS and +21.6 ps at
+FF), run 21a stopped at the splice on a clock root's rule spacing, run
+21b's blockages over the clock roots' wires left 516 violations against
+held wires, run 21c's bands beside them routed clean, and run 21d gives
+the flow's views of the ECO layout.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
@@ -105,9 +118,12 @@ from its build), 17_compact_grade_derivation.rst (the compact base
 retimed at 1.6 GHz, by path class, with the stream inputs' setup and hold
 trade), 18_compact_grade_closure.rst (the compact grade's closure runs,
 the failed one too, with the centre channel's density and routing demand)
-and 19_release_1_5.rst (the sign-off of the six configurations from a
+19_release_1_5.rst (the sign-off of the six configurations from a
 clean clone, and the rows of signoff.csv recorded from its build, one
-configuration at a time).
+configuration at a time), 20_compact_grade_eco_derivation.rst (release
+1.6's metal ECO before the route: taps, places, spares, track use and the
+edit session's timing) and 21_compact_grade_eco.rst (its route, splice,
+views, checks and sign-off, the failed tries too).
 
 The rows of signoff.csv of all six configurations come from the build of
 run 19, the release run of release 1.5, by ``signoff run --record`` with
