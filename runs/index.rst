@@ -56,6 +56,7 @@ Run   Commit   Stage reached         Lanes  WNS    TNS     Hold SS/FF   Overflow
 21d   45e7aea  metal ECO, views      5      +5.6   0       14.0 / 4.3   -         0     -
                  [17]
 21e   45e7aea  whole sign-off [17]   5      +5.9   0       12.9 / 5.0   -         0     12,315 [3]
+22    34c803b  whole sign-off [18]   5      +5.9   0       12.9 / 5.0   -         0     12,315 [3]
 ====  =======  ====================  =====  =====  ======  ===========  ========  ====  ==========
 
 [1] synthesized area with scan flops, before placement. [2] all cells
@@ -94,7 +95,9 @@ patch's nets on placement estimates (worst +57.6 ps at SS and +21.6 ps at
 FF), run 21a stopped at the splice on a clock root's rule spacing, run
 21b's blockages over the clock roots' wires left 516 violations against
 held wires, run 21c's bands beside them routed clean, and run 21d gives
-the flow's views of the ECO layout.
+the flow's views of the ECO layout. [18] release 1.6: the six configurations of
+release 1.5 and ``rmm_compact_1600_eco`` from a clean clone under the
+release bars; the figures are those of ``rmm_compact_1600_eco``.
 
 Records: 01_sizing.rst (first synthesis and the lane count),
 02_first_route.rst (clock tree, routing and views), 03_first_signoff.rst
@@ -122,15 +125,19 @@ the failed one too, with the centre channel's density and routing demand)
 clean clone, and the rows of signoff.csv recorded from its build, one
 configuration at a time), 20_compact_grade_eco_derivation.rst (release
 1.6's metal ECO before the route: taps, places, spares, track use and the
-edit session's timing) and 21_compact_grade_eco.rst (its route, splice,
-views, checks and sign-off, the failed tries too).
+edit session's timing), 21_compact_grade_eco.rst (its route, splice,
+views, checks and sign-off, the failed tries too) and 22_release_1_6.rst
+(the sign-off of the seven configurations from a clean clone, and the rows
+of signoff.csv recorded from its build, one configuration at a time).
 
-The rows of signoff.csv of all six configurations come from the build of
-run 19, the release run of release 1.5, by ``signoff run --record`` with
-the sign-off's checks of bench, size, placement, routing, power, slack,
-constraints and exceptions, one configuration at a time with nothing else
-on the machine, since ``--record`` does not combine with the release bars
-(runs/19_release_1_5.rst, section 3). Before release 1.5, the rows of
+The rows of signoff.csv of all seven configurations come from the build
+of run 22, the release run of release 1.6, by ``signoff run --record``
+with the sign-off's checks of bench, size, placement, routing, power,
+slack, constraints and exceptions, one configuration at a time with
+nothing else on the machine, since ``--record`` does not combine with the
+release bars (runs/22_release_1_6.rst, section 3). Before release 1.6, the
+rows of the first six came from run 19 and the first rows of
+``rmm_compact_1600_eco`` from run 21e; before release 1.5, the rows of
 ``rmm``, ``rmm_eco`` and ``rmm_1600`` came from run 13, those of
 ``rmm_compact`` from run 16 and those of ``rmm_compact_eco`` from run 15c;
 before release 1.3, those of ``rmm`` came from run 04, those of
@@ -139,14 +146,18 @@ before release 1.3, those of ``rmm`` came from run 04, those of
 first rows of ``rmm_compact_1600`` came from run 18b.
 
 The files in excerpts/ (``rmm``), excerpts_1600/, excerpts_compact/,
-excerpts_compact_eco/ and excerpts_compact_1600/ come from run 19 and name
-it in their first line. Those of the sign-off come from ``make excerpts``
-(scripts/signoff_excerpts.py) and the sign-off's log and report, the timing
-and Vt mix reports of excerpts/ and excerpts_compact_1600/ from ``make
-views`` (flow/view_timing.tcl, scripts/vt_mix.py), and the spare map,
-route and masks reports of excerpts_compact_eco/ from ``make
-compact-eco-apply`` and ``make compact-eco-masks``. layout.png,
+excerpts_compact_eco/, excerpts_compact_1600/ and excerpts_compact_1600_eco/
+come from run 22 and name it in their first line. Those of the sign-off
+come from ``make excerpts`` (scripts/signoff_excerpts.py) and the
+sign-off's log and report, the timing and Vt mix reports of excerpts/,
+excerpts_compact_1600/ and excerpts_compact_1600_eco/ from ``make views``
+(flow/view_timing.tcl, scripts/vt_mix.py), the spare map, route and masks
+reports of excerpts_compact_eco/ from ``make compact-eco-apply`` and
+``make compact-eco-masks``, and the edit session's timing, spare map,
+compare, masks, endpoint slack and port model reports of
+excerpts_compact_1600_eco/ from ``make compact-grade-eco``. layout.png,
 layout_compact.png, layout_compact_eco.png and layout_compact_1600.png come
 from ``make layout-picture`` and ``make compact-eco-views``
-(scripts/layout_picture.py), the first three in run 16 and the last in
-run 19, which gave the first three again byte for byte.
+(scripts/layout_picture.py), the first three in run 16 and the fourth in
+run 19, and layout_compact_1600_eco.png from ``make compact-grade-eco-views``
+in run 22, which equals that of the development build of run 21d.
