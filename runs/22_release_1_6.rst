@@ -120,5 +120,11 @@ run's builds. The release 1.6 ECO's steps ran after the compact grade's
 flow: its function (20 s), the stage with its views (339 s), its proof
 (96 s), its own tests (366 s), its checks and timing against the grade
 (23 s) and its cases (3 s). The compact derivative's steps, which end with
-release 1.4's ECO (its own tests take 395 s), still set the end of the
-run.
+release 1.4's ECO (its own tests take 395 s), set the end of that run.
+
+CI of commit a61fcc2, this run's record, on a clean clone with an empty
+home folder and nothing else on the machine, passed 44 steps and failed
+none in 1,780 s, against 1,662 s for release 1.5's last (runs/19). On the
+idle machine the release 1.6 ECO's steps end last: its own tests (391 s)
+finish after release 1.4's (378 s), so CI runs about two minutes longer
+than release 1.5's and stays near 30 minutes.
