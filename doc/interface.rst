@@ -217,8 +217,13 @@ Bits   Field        Meaning
 0      PASS_ACTIVE  a pass has issued its first detection but not its last
 1      TILE_ACTIVE  a tile has issued its first word but not its last
 2      STALL        the value of ``stall_q``
-4:3    RESULTS      result-queue entries holding a pass not yet read out, 0 to 2
+4:3    RESULTS      result-queue entries holding a pass not yet read out, 0 to 2,
+                    each counted from the second ``clk`` edge after its write
+                    (edge 11 after its pass end issues) until the edge that
+                    loads its last score beat into the result stream register
 =====  ===========  ========================================================
+
+STATUS at 0x0000_0004 does not by itself show that no pass is in flight.
 
 4.2 APPLY
 ---------
@@ -263,8 +268,9 @@ DETECTIONS    transfers on the detection stream
 INLIERS       detections that pass the gate, decided at edge 4
 MAP_WORDS     map words issued (edge 0), each of which is written at edge 5
 STALL_CYCLES  ``clk`` cycles with ``stall_q`` at 1, idle cycles included
-BUSY_CYCLES   ``clk`` cycles in which the issue register or a pipeline register up to
-              edge 9 holds a detection or map word (empty slots do not count)
+BUSY_CYCLES   ``clk`` cycles in which the issue register or a pipeline register of edges 1
+              to 8 holds a detection, or a register of edges 0 to 4 holds a map word (a
+              lone detection counts 9 cycles, a lone map word 5; empty slots do not count)
 ============  ============================================================================
 
 INLIERS, MAP_WORDS and BUSY_CYCLES are exact against a model once the

@@ -154,12 +154,15 @@ Edge  Stage       Lane                                              Gate
 The accumulators update at edge 8 in all lanes, since the lanes have the
 same stages and the broadcast reaches all lanes at edge 1. The latency from
 the issue register to the accumulator update is therefore 8 cycles. A
-detection enters the FIFO two edges before it issues, both at steady occupancy
-and after an idle time, because the handshake of an incoming detection keeps
-the empty flag low (section 5). A detection accepted at edge a thus issues at
-edge a + 2 and updates the accumulators at edge a + 10. The limit is 11
-cycles. Cycles in which the stall holds the pipeline are not counted.
-``tests/latency`` measures 10 cycles in each of the five lanes.
+detection issues at the first edge after its acceptance at which ``stall_q``
+was 0 in the cycle before and no word waits ahead of it. A detection accepted
+at edge a thus issues at edge a + 2 after an idle time and at the steady
+occupancy of a never-idle source, and at edge a + 1 when it reaches an empty
+FIFO while the pipeline advances, as in a drain or after a gap in the stream.
+It updates the accumulators 8 edges after its issue, at most at edge a + 10.
+The limit is 11 cycles. Cycles in which the stall holds the pipeline are not
+counted. ``tests/latency`` measures 10 cycles in each of the five lanes with a
+never-idle source.
 
 One stage of the limit was kept in reserve for a second broadcast register.
 Placed and routed timing did not need it (runs/02_first_route.rst), so it is
@@ -221,17 +224,19 @@ read per cycle.
 
 The stall is one register, ``stall_q``, in ``rmm_stall``. It loads
 ``ingress_empty_flag | queue_full_flag`` at each edge, and both flags are
-registers. ``stall_q`` resets to 1. The empty flag is computed from the FIFO
-state after the edge, including a word accepted at that edge, so a detection
-that arrives after an idle time clears the flag at the edge that accepts it. A condition seen in one cycle therefore
+registers. ``stall_q`` resets to 1. The empty flag is computed from the state
+after the edge of the FIFO that may issue next (the detection FIFO during a
+pass, the map FIFO during a tile, either between them), including a word
+accepted at that edge, so a detection that arrives after an idle time clears
+the flag at the edge that accepts it. A condition seen in one cycle therefore
 sets its flag at the end of that cycle and the stall at the end of the next,
 and the stall holds the pipeline in the cycle after that.
 
 The registers held while ``stall_q`` is 1 are listed below.
 
 * the issue register
-* the gate and lane pipeline registers from edge 1 to edge 9, with their valid,
-  first and last bits
+* the gate and lane pipeline registers from edge 1 to edge 8, with their valid,
+  first and last bits, and the result entries written at edge 9
 * the stage copies of the parameters
 * the map delay registers
 * the SRAM enables, ``ce_in = request & !stall_q & !scan_en``
@@ -286,9 +291,12 @@ credits, which is 2 after reset, and issues the last detection of a pass only
 when a credit is free. It takes the credit at that issue. The reduction unit
 returns the credit with a registered one-cycle pulse (``entry_release``) when
 the last score beat of an entry has been read out of the lanes and loaded
-into the result stream register. The occupied entries
-and the pass ends in flight together cannot exceed two, so the transfer at edge
-9 always finds a free entry. An assertion checks this.
+into the result stream register. The credit is free from the edge that ends
+the pulse. ``queue_full_flag`` loads at each edge from the head of the FIFO
+before the edge and from the credits and the drain counter after it, so it
+falls at that same edge, and a pass end that waited issues two edges later.
+The occupied entries and the pass ends in flight together cannot exceed two,
+so the transfer at edge 9 always finds a free entry. An assertion checks this.
 
 A pass end at the head of the FIFO with no free credit is not issuable, and
 the ingress holds it. While the drain counter runs, the ingress issues empty
@@ -326,6 +334,9 @@ With the source never idle and ``m_res_tready`` held at 1, passes of at least
 8R + 1 detections run at one detection per cycle, without a stall and with
 ``s_det_tready`` at 1. The readout of one entry takes 8R + 1 cycles (41 at
 R = 5), so a credit returns before the second following pass end needs it.
+After a beat that waited for ``m_res_tready``, the next beat can follow up to
+two cycles late, so a sink that is ready on every other cycle takes one beat
+in four cycles.
 
 7 Registers and parameter hand-over
 ===================================
